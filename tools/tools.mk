@@ -1,0 +1,11 @@
+# Tool commands
+
+# synthesis
+SYNTH_RUN = gatesyn tools/synth.tcl
+
+# placement and routing, which reads OpenROAD Tcl
+PNR_RUN = laypnr -no_init -no_splash -threads $(THREADS) -exit
+
+# simulation and equivalence
+SIM_RUN = poppy sim
+EQ_RUN = eqcheck --config
