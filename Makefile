@@ -1,0 +1,103 @@
+# Dodger-LCR build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+
+THREADS ?= 4
+BUILD := build
+LEVELS := lcr_slice
+STAGES := synth floorplan place
+
+include tools/tools.mk
+include flow/common/platform.mk
+include flow/lcr_slice/config.mk
+ifneq ($(wildcard flow/lcr_top/rules.mk),)
+include flow/lcr_top/rules.mk
+endif
+
+# Environment of every stage script
+KIT_ENV = \
+  PLATFORM_DIR='$(PLATFORM_DIR)' \
+  TECH_LEF='$(TECH_LEF)' \
+  CELL_LEFS='$(CELL_LEFS)' \
+  SLOW_LIBS='$(SLOW_LIBS)' \
+  DONT_USE='$(DONT_USE)' \
+  TAP_CELL='$(TAP_CELL)' \
+  SCAN_CELL='$(SCAN_CELL)' \
+  PORT_BUFFER='$(PORT_BUFFER)'
+
+# Rewrite a stamp only when the hash of its inputs changes, so that make
+# follows content rather than dates. $(1) is a file list, $(2) settings text.
+define write_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(subst ',,$(2))'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+.PHONY: FORCE
+
+# Stage rules of one level
+define level_rules
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_MACRO_LEFS ?= $$(foreach macro,$$($(1)_MACROS),$(LEF_DIR)/$$(macro).lef)
+$(1)_MACRO_LIBS ?= $$(foreach macro,$$($(1)_MACROS),$(LIB_DIR)/$$(macro).lib)
+$(1)_ENV = $(KIT_ENV) \
+  LEVEL='$(1)' \
+  BUILD_DIR='$$($(1)_DIR)' \
+  FLOW_DIR=flow \
+  SDC='$$($(1)_SDC)' \
+  MACRO_LEFS='$$($(1)_MACRO_LEFS)' \
+  MACRO_LIBS='$$($(1)_MACRO_LIBS)' \
+  $$(foreach setting,$$($(1)_SETTINGS),'$$(setting)')
+$(1)_FLOOR_SCRIPTS := flow/common/libraries.tcl flow/common/floorplan.tcl flow/common/scan_swap.tcl flow/$(1)/floorplan.tcl
+$(1)_PLACE_SCRIPTS := flow/common/libraries.tcl flow/common/place.tcl flow/common/scan_stitch.tcl $$(wildcard flow/$(1)/place.tcl)
+
+# synthesis
+$$($(1)_DIR)/1_synth.stamp: FORCE
+	$$(call write_stamp,$$($(1)_RTL) $$($(1)_SDC_FILES) tools/synth.tcl,$(SLOW_LIBS) $$($(1)_MACRO_LIBS) $(DONT_USE) $$($(1)_BLACKBOXES))
+
+$$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/1_synth.stamp
+	@echo "synthesis of $(1)"
+	@env $$($(1)_ENV) THREADS=$(THREADS) SYNTH_TOP='$(1)' SYNTH_RTL='$$($(1)_RTL)' SYNTH_SDC='$$($(1)_SDC)' \
+	  SYNTH_BLACKBOXES='$$($(1)_BLACKBOXES)' SYNTH_NETLIST='$$@' \
+	  $$(SYNTH_RUN) 2>&1 | tee $$($(1)_DIR)/1_synth.log
+
+# floorplan, macros, pins, grid, taps and scan swap
+$$($(1)_DIR)/2_floorplan.stamp: $$($(1)_DIR)/1_synth.v FORCE
+	$$(call write_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_FLOOR_SCRIPTS),$$($(1)_ENV))
+
+$$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/2_floorplan.stamp
+	@echo "floorplan of $(1)"
+	@env $$($(1)_ENV) THREADS=$(THREADS) $$(PNR_RUN) flow/common/floorplan.tcl 2>&1 | tee $$($(1)_DIR)/2_floorplan.log
+
+# placement, scan stitching and port buffers
+$$($(1)_DIR)/3_place.stamp: $$($(1)_DIR)/2_floorplan.odb FORCE
+	$$(call write_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_PLACE_SCRIPTS),$$($(1)_ENV))
+
+$$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/3_place.stamp
+	@echo "placement of $(1)"
+	@env $$($(1)_ENV) THREADS=$(THREADS) $$(PNR_RUN) flow/common/place.tcl 2>&1 | tee $$($(1)_DIR)/3_place.log
+
+$$($(1)_DIR)/3_place.png: $$($(1)_DIR)/3_place.odb flow/common/image.tcl
+	@env $$($(1)_ENV) IMAGE_DEF='$$($(1)_DIR)/3_place.def' IMAGE_PNG='$$@' QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/common/image.tcl 2>&1 | tee $$($(1)_DIR)/3_place_image.log
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) image-$(1) clean-$(1)
+synth-$(1): $$($(1)_DIR)/1_synth.v
+floorplan-$(1): $$($(1)_DIR)/2_floorplan.odb
+place-$(1): $$($(1)_DIR)/3_place.odb
+image-$(1): $$($(1)_DIR)/3_place.png
+clean-$(1):
+	rm -rf $$($(1)_DIR)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+.PHONY: $(STAGES) images clean
+$(foreach stage,$(STAGES),$(eval $(stage): $(addprefix $(stage)-,$(LEVELS))))
+images: $(addprefix image-,$(LEVELS))
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

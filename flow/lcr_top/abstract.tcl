@@ -1,0 +1,40 @@
+# Slice abstract views
+
+set corner $env(VIEW_CORNER)
+set view_dir $env(VIEW_DIR)
+file mkdir $view_dir
+
+# Read the kit at this corner only
+# A session with several corners gives every view the slow clock to output,
+# which hides hold misses at the top.
+read_lef $env(TECH_LEF)
+foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
+    read_lef $lef
+}
+foreach lib [concat $env(VIEW_LIBS) $env(MACRO_LIBS)] {
+    read_liberty $lib
+}
+
+# Read the slice's latest database
+read_db $env(SLICE_DB)
+
+# Read the slice constraints without their input drivers
+# The timing model would count the driving cell into every arc, so the top
+# would read hold from the slice about 25 ps better than flat timing.
+rename set_driving_cell set_driving_cell_ignored
+proc set_driving_cell {args} {}
+read_sdc $env(VIEW_SDC)
+rename set_driving_cell {}
+rename set_driving_cell_ignored set_driving_cell
+source $env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Write the timing view
+write_timing_model -library_name lcr_slice_$corner -cell_name lcr_slice $view_dir/lcr_slice_$corner.lib
+puts "timing view: $view_dir/lcr_slice_$corner.lib"
+
+# Write the layout view once, from the slow session
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/lcr_slice.lef
+    puts "layout view: $view_dir/lcr_slice.lef"
+}

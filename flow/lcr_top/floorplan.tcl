@@ -1,0 +1,298 @@
+# Top floorplan
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set site_width 0.054
+set row_height 0.27
+
+# Find the slices
+# Each copy keeps its orientation, so that its outer edge faces the die edge
+# and its inner-edge pins face the spine.
+set orientations {u_slice_nw R0 u_slice_sw MX u_slice_ne MY u_slice_se R180}
+set slice_master ""
+foreach {name orientation} $orientations {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "slice $name is missing from the netlist"
+    }
+    set slice($name) $inst
+    set slice_master [$inst getMaster]
+}
+set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
+set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
+
+# Size the die
+# West to east: edge band, west slices, spine, east slices, edge band. South
+# to north: south band, south slices, channel, north slices, north band.
+set edge $env(EDGE_BAND)
+set spine $env(SPINE_WIDTH)
+set channel $env(SLICE_CHANNEL)
+set die_width [expr {2 * $edge + 2 * $slice_width + $spine}]
+set die_width [expr {ceil($die_width / $site_width - 1e-6) * $site_width}]
+set die_height [expr {$env(SOUTH_BAND) + 2 * $slice_height + $channel + $env(NORTH_BAND)}]
+set die_height [expr {ceil($die_height / $row_height - 1e-6) * $row_height}]
+puts [format "die %.3f x %.3f um, slice %.3f x %.3f um" $die_width $die_height $slice_width $slice_height]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
+source $env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Collect the track grids of the slice pin layers
+set pin_layers {}
+foreach mterm [$slice_master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            dict set pin_layers [[$box getTechLayer] getName] 1
+        }
+    }
+}
+set pin_layers [dict keys $pin_layers]
+foreach layer $pin_layers {
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set track_origin($layer) [lindex [$grid getGridPatternY 0] 0]
+    set track_pitch($layer) [lindex [$grid getGridPatternY 0] 2]
+}
+puts "slice pins on [join [lsort $pin_layers] {, }]"
+
+# Measure how far a copy's pins miss the tracks
+# Every pin of a layer sits on the slice's own track, so one pin per layer
+# stands for all. A copy flipped about the x axis lands its pins at
+# bottom + height - y instead of bottom + y.
+foreach layer $pin_layers {
+    foreach mterm [$slice_master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+        if {[[$box getTechLayer] getName] ne $layer} continue
+        set sample($layer) [expr {([$box yMin] + [$box yMax]) / 2}]
+        break
+    }
+}
+proc track_miss {bottom flipped} {
+    global sample track_origin track_pitch slice_master
+    set worst 0
+    foreach layer [array names sample] {
+        if {$flipped} {
+            set y [expr {$bottom + [$slice_master getHeight] - $sample($layer)}]
+        } else {
+            set y [expr {$bottom + $sample($layer)}]
+        }
+        set miss [expr {($y - $track_origin($layer)) % $track_pitch($layer)}]
+        set miss [expr {min($miss, $track_pitch($layer) - $miss)}]
+        set worst [expr {max($worst, $miss)}]
+    }
+    return $worst
+}
+
+# Place the slices
+# Each copy's bottom edge is moved up by at most 0.4 um from its band, to the
+# position where its pins miss the top's tracks least. With the kit's track
+# offsets (M4 at 0.012 um, M6 at 0.016 um) a copy flipped about the x axis
+# cannot meet M4 and M6 at once, and misses by up to 4 nm.
+set south_bottom $env(SOUTH_BAND)
+set north_bottom [expr {$env(SOUTH_BAND) + $slice_height + $channel}]
+set west_left $edge
+set east_left [expr {$die_width - $edge - $slice_width}]
+set positions [list \
+    u_slice_nw $west_left $north_bottom 0 \
+    u_slice_sw $west_left $south_bottom 1 \
+    u_slice_ne $east_left $north_bottom 0 \
+    u_slice_se $east_left $south_bottom 1]
+foreach {name left bottom flipped} $positions {
+    set left [expr {round($left / $site_width) * $site_width}]
+    set start [expr {round($bottom * $dbu)}]
+    set best_bottom $start
+    set best_miss [track_miss $start $flipped]
+    for {set candidate $start} {$candidate <= $start + 0.4 * $dbu} {incr candidate} {
+        set miss [track_miss $candidate $flipped]
+        if {$miss < $best_miss} {
+            set best_miss $miss
+            set best_bottom $candidate
+        }
+    }
+    set bottom [expr {$best_bottom / double($dbu)}]
+    place_macro -macro_name $name -location [list $left $bottom] -orientation [dict get $orientations $name] -exact
+    $slice($name) setPlacementStatus FIRM
+    set slice_box($name) [list $left $bottom [expr {$left + $slice_width}] [expr {$bottom + $slice_height}]]
+    puts [format "slice %-10s %-4s at %8.3f %8.3f, pins off track by up to %d nm" $name \
+        [dict get $orientations $name] $left $bottom [expr {round($best_miss * 1000.0 / $dbu)}]]
+}
+
+# Keep the channels between the slices plain
+# Nothing crosses them, so they take no logic. The blockages are soft, so
+# that the taps of their rows stay legal and repair may still buffer there.
+foreach {lower upper} {u_slice_sw u_slice_nw u_slice_se u_slice_ne} {
+    set x1 [lindex $slice_box($lower) 0]
+    set x2 [lindex $slice_box($lower) 2]
+    set y1 [lindex $slice_box($lower) 3]
+    set y2 [lindex $slice_box($upper) 1]
+    create_blockage -region [list $x1 $y1 $x2 $y2] -soft
+    puts [format "channel %s to %s: %.3f um" $lower $upper [expr {$y2 - $y1}]]
+}
+
+# Place taps
+# The edge band rows are shorter than the tap distance, so the tap cell also
+# serves as end cap and every row piece has a tap at each end.
+tapcell -distance $env(TAP_DISTANCE) -tapcell_master $env(TAP_CELL) -endcap_master $env(TAP_CELL) \
+    -halo_width_x $env(SLICE_HALO) -halo_width_y $env(SLICE_HALO)
+
+# Build the power grid
+# M3 straps join the short rows of the edge bands to the bands above and
+# below, so that no via stack blocks the traversal wires on M4 and M6 there.
+# They stay inside the edge bands, because M3 straps under an M7 strap stop
+# every M2 to M7 via stack. M7 straps stay out of the edge bands, cross the
+# slices and take their M6 supply pins, and M8 and M9 carry the supply over
+# the die.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+foreach band_left [list 0 [expr {$die_width - $edge}]] {
+    add_pdn_stripe -grid core -layer M3 -width 0.09 -spacing 0.99 -pitch 2.16 \
+        -offset [expr {$band_left + 0.54}] -number_of_straps 2
+}
+set m7_offset [expr {$edge + 2.0}]
+set m7_pairs [expr {int(($die_width - 2 * $m7_offset - 5.4 - 0.544) / 10.8) + 1}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset $m7_offset \
+    -number_of_straps $m7_pairs
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M3}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells [$slice_master getName] \
+    -halo [lrepeat 4 $env(SLICE_HALO)]
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+pdngen
+
+# Find the M7 straps that north and south pins must clear
+set m7_straps {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+            lappend m7_straps [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+        }
+    }
+}
+set m7_straps [lsort -unique -real -index 0 $m7_straps]
+
+# List the pin slots across a stretch of a horizontal edge
+# Pins stand two tracks apart on M5 (0.096 um) and M7 (0.128 um), and an M7
+# slot clears the straps by three spacings.
+proc edge_slots {low high} {
+    global m7_straps
+    set slots {}
+    for {set x [expr {0.012 + ceil(($low - 0.012) / 0.096) * 0.096}]} {$x < $high} {set x [expr {$x + 0.096}]} {
+        lappend slots [list $x M5]
+    }
+    for {set x [expr {0.016 + ceil(($low - 0.016) / 0.128) * 0.128}]} {$x < $high} {set x [expr {$x + 0.128}]} {
+        set clear 1
+        foreach strap $m7_straps {
+            lassign $strap strap_low strap_high
+            if {$x > $strap_low - 0.11 && $x < $strap_high + 0.11} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear} {
+            lappend slots [list $x M7]
+        }
+    }
+    return [lsort -real -index 0 $slots]
+}
+
+# Place a row of pins centred on a stretch of a horizontal edge
+proc place_edge_pins {names low high y} {
+    set slots [edge_slots $low $high]
+    if {[llength $names] > [llength $slots]} {
+        error "[llength $names] pins need more than the [llength $slots] slots from $low to $high um"
+    }
+    set first [expr {([llength $slots] - [llength $names]) / 2}]
+    set index $first
+    foreach name $names {
+        lassign [lindex $slots $index] x layer
+        set width [expr {$layer eq "M5" ? 0.024 : 0.032}]
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width 0.24]
+        incr index
+    }
+    puts [format "%d pins from %.2f to %.2f um at y %.2f" [llength $names] \
+        [lindex $slots $first 0] [lindex $slots [expr {$index - 1}] 0] $y]
+}
+
+# Place the traversal pins level with the slice pins
+# Every traversal port reaches exactly one slice pin, whose layer and height
+# it takes, on the slice's outer edge of the die.
+set traversal_count 0
+foreach {name orientation} $orientations {
+    set x [expr {[lsearch {u_slice_nw u_slice_sw} $name] >= 0 ? 0.12 : $die_width - 0.12}]
+    foreach iterm [$slice($name) getITerms] {
+        if {![string match trav_* [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] != 1} {
+            error "$name pin [[$iterm getMTerm] getName] does not reach exactly one port"
+        }
+        set bterm [lindex [$net getBTerms] 0]
+        set mpin_box [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+        set layer [[$mpin_box getTechLayer] getName]
+        set box [$iterm getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set width [expr {$layer eq "M4" ? 0.024 : 0.032}]
+        place_pin -pin_name [$bterm getName] -layer $layer -location [list $x $y] -pin_size [list 0.24 $width]
+        incr traversal_count
+    }
+}
+puts "traversal pins: $traversal_count, level with their slice pins"
+
+# Order the north pins
+# Slots of slices 0 and 1 go west of the centre and those of slices 2 and 3
+# east, bit by bit with issue beside hit, and the handshakes sit in the middle.
+proc slot_pins {slices} {
+    set names {}
+    foreach slot $slices {
+        for {set bit 0} {$bit < 128} {incr bit} {
+            set index [expr {128 * $slot + $bit}]
+            lappend names "issue_data\[$index\]" "hit_data\[$index\]"
+        }
+    }
+    return $names
+}
+set north_pins [concat [slot_pins {1 0}] {issue_valid issue_ready hit_valid hit_ready} [slot_pins {2 3}]]
+set centre [expr {$die_width / 2}]
+place_edge_pins $north_pins [expr {$centre - $env(ISSUE_SPAN) / 2.0}] [expr {$centre + $env(ISSUE_SPAN) / 2.0}] \
+    [expr {$die_height - 0.12}]
+
+# Order the south pins
+# Scan pins of the west slices go west, those of the east slices east, and
+# the clocks, resets, test controls, ring and the spine's own chains sit in
+# the middle of the spine.
+proc chain_pins {first last} {
+    set names {}
+    for {set chain $first} {$chain <= $last} {incr chain} {
+        lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+    return $names
+}
+set ring_pins {}
+for {set bit 0} {$bit < 16} {incr bit} {
+    lappend ring_pins "ring_in\[$bit\]" "ring_out\[$bit\]"
+}
+set south_pins [concat [chain_pins 0 33] [lrange $ring_pins 0 15] \
+    {rst_n ring_rst_n clk scan_en test_mode ring_clk} [chain_pins 68 72] [lrange $ring_pins 16 end] [chain_pins 34 67]]
+place_edge_pins $south_pins [expr {$centre - $spine / 2.0}] [expr {$centre + $spine / 2.0}] 0.12
+
+# Every signal port must now have a place
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    set bpins [$bterm getBPins]
+    if {![llength $bpins] || [[lindex $bpins 0] getPlacementStatus] eq "NONE"} {
+        lappend unplaced [$bterm getName]
+    }
+}
+if {[llength $unplaced]} {
+    error "[llength $unplaced] ports have no pin place, among them [lrange $unplaced 0 4]"
+}

@@ -1,0 +1,88 @@
+# Top level rules
+
+LEVELS += lcr_top
+
+# slice views for the top
+# The slice's latest database gives the views. Point lcr_slice_ABSTRACT_DB
+# at a later stage's database as the slice flow grows.
+lcr_slice_ABSTRACT_DB ?= $(BUILD)/lcr_slice/3_place.odb
+SLICE_VIEWS := $(BUILD)/lcr_top/slice_views
+SLICE_VIEW_SDC := constraints/lcr_slice_func.sdc
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+SLICE_MACROS := $(foreach macro,$(lcr_slice_MACROS),$(LEF_DIR)/$(macro).lef)
+SLICE_MACRO_LIBS := $(foreach macro,$(lcr_slice_MACROS),$(LIB_DIR)/$(macro).lib)
+SLICE_VIEW_INPUTS := $(lcr_slice_ABSTRACT_DB) flow/lcr_top/abstract.tcl $(sort $(wildcard constraints/lcr_slice_*.sdc))
+SLICE_VIEW_ENV = $(KIT_ENV) \
+  MACRO_LEFS='$(SLICE_MACROS)' \
+  MACRO_LIBS='$(SLICE_MACRO_LIBS)' \
+  SLICE_DB='$(lcr_slice_ABSTRACT_DB)' \
+  VIEW_SDC='$(SLICE_VIEW_SDC)' \
+  VIEW_DIR='$(SLICE_VIEWS)'
+
+# One session per corner
+$(SLICE_VIEWS)/lcr_slice.lef $(SLICE_VIEWS)/lcr_slice_slow.lib &: $(SLICE_VIEW_INPUTS)
+	@echo "slice views, slow corner"
+	@mkdir -p $(SLICE_VIEWS)
+	env $(SLICE_VIEW_ENV) VIEW_CORNER=slow VIEW_LIBS='$(SLOW_LIBS)' THREADS=$(THREADS) \
+	  $(PNR_RUN) flow/lcr_top/abstract.tcl 2>&1 | tee $(SLICE_VIEWS)/slow.log
+
+$(SLICE_VIEWS)/lcr_slice_fast.lib: $(SLICE_VIEW_INPUTS)
+	@echo "slice views, fast corner"
+	@mkdir -p $(SLICE_VIEWS)
+	env $(SLICE_VIEW_ENV) VIEW_CORNER=fast VIEW_LIBS='$(FAST_LIBS)' THREADS=$(THREADS) \
+	  $(PNR_RUN) flow/lcr_top/abstract.tcl 2>&1 | tee $(SLICE_VIEWS)/fast.log
+
+.PHONY: slice-views
+slice-views: $(SLICE_VIEWS)/lcr_slice.lef $(SLICE_VIEWS)/lcr_slice_slow.lib $(SLICE_VIEWS)/lcr_slice_fast.lib
+
+# top settings
+lcr_top_RTL := rtl/lcr_pkg.sv $(filter-out rtl/lcr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+lcr_top_BLACKBOXES := lcr_slice
+lcr_top_MACROS := lcr_slice
+lcr_top_MACRO_LEFS := $(SLICE_VIEWS)/lcr_slice.lef
+lcr_top_MACRO_LIBS := $(SLICE_VIEWS)/lcr_slice_slow.lib
+lcr_top_SDC := constraints/lcr_top_func.sdc
+lcr_top_SDC_FILES := constraints/lcr_top_func.sdc constraints/lcr_top_shift.sdc
+
+# floorplan, scan and placement
+lcr_top_SETTINGS := \
+  EDGE_BAND=5 \
+  NORTH_BAND=14 \
+  SOUTH_BAND=10 \
+  SPINE_WIDTH=40 \
+  SLICE_CHANNEL=8 \
+  SLICE_HALO=0.5 \
+  ISSUE_SPAN=70 \
+  TAP_DISTANCE=25 \
+  MIN_ROUTING_LAYER=M2 \
+  MAX_ROUTING_LAYER=M7 \
+  SCAN_SKIP=*_sync.stage1* \
+  SCAN_GROUPS=clk:68-71,ring_clk:72 \
+  PLACE_DENSITY=0.60
+
+# The top needs the slice views before synthesis and the floorplan
+$(BUILD)/lcr_top/1_synth.stamp: $(SLICE_VIEWS)/lcr_slice_slow.lib
+$(BUILD)/lcr_top/2_floorplan.stamp: $(SLICE_VIEWS)/lcr_slice.lef
+
+# floorplan and scan checks
+# The bad case must fail with the named fault, so that the check is seen to
+# catch it.
+FLOORPLAN_CHECK = $(PNR_RUN) tests/check_floorplan.tcl
+
+.PHONY: check-floorplan check-floorplan-lcr_slice check-floorplan-lcr_top check-floorplan-bad
+check-floorplan: check-floorplan-lcr_slice check-floorplan-lcr_top check-floorplan-bad
+
+check-floorplan-lcr_slice check-floorplan-lcr_top: check-floorplan-%: $(BUILD)/%/3_place.odb
+	env $($*_ENV) CHECK_DB='$<' $(FLOORPLAN_CHECK)
+
+check-floorplan-bad:
+	@mkdir -p $(BUILD)
+	@echo "floorplan check on tests/cases/bad_orientation, which must fail"
+	@if env $(lcr_top_ENV) CHECK_DEF=tests/cases/bad_orientation.def CHECK_LEFS=tests/cases/bad_orientation.lef \
+	    $(FLOORPLAN_CHECK) > $(BUILD)/check_floorplan_bad.log 2>&1; then \
+	  cat $(BUILD)/check_floorplan_bad.log; echo "FAIL: the bad case passed"; exit 1; \
+	elif grep -q 'FAIL.*u_slice_sw.*orientation' $(BUILD)/check_floorplan_bad.log; then \
+	  grep FAIL $(BUILD)/check_floorplan_bad.log; echo "PASS: the bad case failed as expected"; \
+	else \
+	  cat $(BUILD)/check_floorplan_bad.log; echo "FAIL: the bad case failed for another reason"; exit 1; \
+	fi
