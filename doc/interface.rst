@@ -149,7 +149,10 @@ For each step, with ``D`` the number of DONE lanes and ``A`` the number of
 ACTIVE lanes:
 
 1. ``retire = min(4, D, queue room)``, or 0 while retire is disabled. Queue
-   room is 256 less the records in the queue and in the retire pipeline.
+   room is 256 less the hit records that have been retired and not yet taken
+   at ``hit_out``. A record taken at edge ``e`` frees its room for the steps
+   captured at edge ``e`` or later, and a step's retire takes room from every
+   later step.
 2. The first ``retire`` DONE lanes, in lane order, are written to the result
    queue as hit records, in lane order.
 3. The survivors are the ACTIVE lanes and the DONE lanes that were not
@@ -166,8 +169,11 @@ DROP and EMPTY lanes at the input are freed. DROP lanes are counted. A DONE
 lane that is not retired leaves as DONE and can be retired on a later step.
 
 While the slice's ``clk`` side is in reset, every output lane is EMPTY. The
-record bits of an EMPTY lane are all zeros outside reset and during the first
-edge of reset are not defined.
+record bits of an EMPTY output lane are all zeros, except in the one cycle
+after the first edge of the internal reset, when they may still hold the
+previous records. A step captured at an edge at which the internal reset is
+asserted is discarded, so the first step that is processed after ``rst_n``
+rises is the one captured at the fifth rising edge after it.
 
 Ray pool
 --------
@@ -190,7 +196,9 @@ never read and written at one row on the same edge.
 Result queue
 ------------
 
-The queue holds up to 256 hit records. Retired records enter it in step order
+The queue holds up to 256 hit records, counting the records in its output
+buffer. A record leaves the queue when it is taken at ``hit_out``. Retired
+records enter it in step order
 and, within a step, in lane order. They leave on ``hit_out_record`` in the
 same order, one per transfer. ``hit_out_valid`` is a register. While it is
 low, ``hit_out_record`` is all zeros. The delay from a step to its hit
@@ -258,13 +266,16 @@ matches the header changes the command.
   the ``clk`` side into the station's read buffer.
 - A fetch is never dropped. If the last read has completed, the station puts
   the read buffer into the data word and sets data. If an access is in
-  flight it sets busy. The data word otherwise passes unchanged.
+  flight, or the station sees ``rst_n`` asserted, it sets busy and returns no
+  data. The data word otherwise passes unchanged.
+- A no-operation header to the slice gets ack, reports and clears abort, and
+  is never busy.
 - abort is set in the header of the first command to the slice after an
   access was cut off by ``rst_n``, and is then cleared.
 
 An access completes within ``2 x ring_clk + 4 x clk`` plus synchronizer
-uncertainty, which is under four ``ring_clk`` cycles. Send a fetch at least
-four ring cycles after its read. Two commands to the same slice in a row
+uncertainty, which is under four ``ring_clk`` cycles. A fetch sent four
+ring cycles after its read returns the data. Two commands to the same slice in a row
 need four ring cycles between their headers, or the second is answered busy.
 
 .. table:: Slice registers
@@ -273,8 +284,10 @@ need four ring cycles between their headers, or the second is answered busy.
    Address Name           Access Reset   Contents
    ======= ============== ====== ======= ==============================================
    0       control        RW     0x0003  bit 0 refill enable, bit 1 retire enable
-   1       pool_count     RO     0       records in the pool, 0 to 512
-   2       queue_count    RO     0       hit records in the queue, 0 to 256
+   1       pool_count     RO     0       records written into the pool and not yet
+                                         refilled, 0 to 512
+   2       queue_count    RO     0       hit records written into the queue and not
+                                         yet taken at ``hit_out``, 0 to 256
    3       step_count     RO     0       steps with any lane not EMPTY, modulo 2^16
    4       refill_count   RO     0       lanes refilled, modulo 2^16
    5       retire_count   RO     0       lanes retired, modulo 2^16
@@ -284,7 +297,9 @@ need four ring cycles between their headers, or the second is answered busy.
 
 Unused bits and addresses 8 to 15 read 0, and writes to them or to read-only
 registers have no effect. A read of a counter returns its value at the
-``clk`` edge that serves the read. The counters and occupancies are reset by
+``clk`` edge that serves the read. The counters follow a step two to three
+cycles after its capture, so read them with the traffic stopped when you need
+exact values. ``step_count`` counts a step with a DROP lane. The counters and occupancies are reset by
 ``rst_n``, and ``control`` too.
 
 Resets

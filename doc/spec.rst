@@ -1,0 +1,297 @@
+Dodger-LCR specification
+========================
+
+Dodger-LCR compacts and refills the lanes of ray-traversal packets. One unit
+sits in each ray-tracing core of the GPU. It contains four identical slices
+around a central spine. Each slice serves one traversal pipeline, which lies
+outside the unit at the slice's outer edge. Every cycle a slice takes one
+step result of 16 lanes, moves the surviving rays to the low lanes, fills up
+to four free lanes from its ray pool, retires up to four finished rays into
+its result queue and returns the refilled packet. The spine feeds the four
+pools from the ray-issue port, drains the four queues onto the hit-return
+port and carries a 16-bit configuration ring through the slices.
+
+The unit is built in ASAP7 at 1.2 GHz (833 ps at SS, 0.63 V, 100 C). With
+``LANES`` at 16 its throughput is 64 ray-steps per cycle. The ports, records,
+registers and reset behaviour that you can observe are given in the
+Dodger-LCR interface. This page gives the structure behind them and derives
+the main sizes and margins.
+
+Levels and names
+----------------
+
+.. table:: Levels
+
+   ============= ======================================================== ==============
+   Level         Contents                                                 Instances
+   ============= ======================================================== ==============
+   ``lcr_slice`` intake, prefix sum, crossbar, retire path, refill merge,  ``u_slice_nw``,
+                 ray pool, result queue, ring station, registers           ``u_slice_sw``,
+                                                                          ``u_slice_ne``,
+                                                                          ``u_slice_se``
+   ``lcr_top``   spine (port stage, stations, ring registers, resets),    one
+                 port buffers, the four slices
+   ============= ======================================================== ==============
+
+The slices are placed as ``u_slice_nw`` (index 0, R0), ``u_slice_sw`` (1, MX),
+``u_slice_ne`` (2, MY) and ``u_slice_se`` (3, R180). The main clock is
+``clk`` and the ring clock ``ring_clk``. The timing modes are ``func`` and
+``shift`` (scan shift, both clocks at 100 MHz).
+
+Slice pipeline
+--------------
+
+Each stage is one ``clk`` cycle and ends in a register rank.
+
+.. table:: Slice stages
+
+   ===== =============== =============== ===================================================
+   Stage Unit            Register        Work
+   ===== =============== =============== ===================================================
+   S0    intake          R_in            port buffer, then the register
+   S1    prefix sum      R1              DONE and ACTIVE masks, DONE ranks, ACTIVE prefix
+                                         counts, each lane's position for retire 0 to 4
+   S2    prefix sum      R2              retire, survivor and refill counts, pool head and
+                                         queue room updates, pool read at the head
+   S3    crossbar,       R3, queue write compaction of kept lanes, retire crossbar into the
+         retire                          queue banks, pool data rotated into refill order
+   S4    refill merge    R_out           survivors, then pool records, then EMPTY lanes
+   ===== =============== =============== ===================================================
+
+A step result captured by R_in at edge ``n`` leaves R_out after edge
+``n + 5``. That is five cycles from pin to pin against the limit of six, so
+one rank can still be added inside the datapath if timing needs it. It may
+never be added at the ports.
+
+The traversal ports leave 35% of the period (293 ps) inside the unit,
+because the neighbouring pipeline's last compare drives them and its node
+fetch takes the result. At both levels an input therefore passes one buffer
+to its register and an output leaves its register through one buffer. R_in
+and R_out are never clock gated, so their clock arrives at the register mean
+from which the port budgets count.
+
+Recurrences
+~~~~~~~~~~~
+
+The pool head advances every cycle by the last refill count,
+``head(t+1) = head(t) + refill(t)``, and must close in one cycle. The pool's
+record count is its own register with precomputed flags for at least 1, 2, 3
+and 4 records. S1 has already computed every lane's position for each retire
+count, so S2 only selects. Bank ``b`` is read at row ``head/4`` or
+``head/4 + 1``, both kept as registers, and its read enable is
+``((b - head) mod 4) < available``, a decode of registers. The recurrence
+therefore never reaches a macro pin, and no bank is read at the row that is
+being written.
+
+The queue room follows ``room(t+1) = room(t) - retire(t) + pop(t)`` in S2
+beside the pool's count. The queue reader uses a written count that rises at
+the write edge, not room, so it never reads a row in the cycle of its write.
+
+DONE lanes past the fourth, or past the queue's room, stay in the packet as
+survivors with status DONE and retire on a later step. The traversal pipeline
+passes DONE lanes through unchanged, so a slice never stalls it.
+
+Clock gating
+~~~~~~~~~~~~
+
+Lane status bits are never gated, and they are reset. Only the 128 record
+bits of a lane in R1, R2 and R3 are gated, each lane on its own registered
+status. The pool and queue data registers are gated on their counts and the
+configuration registers on a write. A gated register that has a reset takes
+the reset through its gate's enable, so a reset is never held off by a closed
+gate. Every gate is an ``ICGx1`` behind ``lcr_clock_gate`` with its test enable
+on ``scan_en``.
+
+Memories
+--------
+
+Each slice holds a ray pool and a result queue, 16 macros in all and 64 in
+the unit.
+
+.. table:: Memories of one slice
+
+   ====== ============= ======================== ========== =====================
+   Store  Banks         Macro pair per bank      Records    Wrapper
+   ====== ============= ======================== ========== =====================
+   pool   4 x 128 rows  2 x ``fakeregfile_128x64`` 512 fresh  ``lcr_pool_bank``
+   queue  4 x 64 rows   2 x ``fakeregfile_64x64``  256 hits   ``lcr_queue_bank``
+   ====== ============= ======================== ========== =====================
+
+Record ``i`` is in bank ``i mod 4``, bits 63:0 in one macro and 127:64 in the
+other. The write mask is tied high. The wrappers hold the read and write
+enables low while ``scan_en`` is high, so scan shift never reads or writes a
+macro. The kit ships the register files with a model whose ports differ from
+its LEF, so the project has its own models with the LEF's pins. They return
+read data after the clock edge and flag a read and a write of one row on one
+edge as an error. The macros' timing view is typical only, with read data
+218 ps after ``rclk``, and is derated by 10%. Every timing figure that rests on
+it is an estimate.
+
+The spine writes at most one record a cycle into pool bank ``wr_ptr mod 4``.
+The queue is read one record a cycle into a two-entry output buffer, so
+``hit_out_valid`` is a register.
+
+Spine
+-----
+
+.. table:: Spine parts
+
+   ============== ============= =================================================================
+   Part           Place         Contents
+   ============== ============= =================================================================
+   port stage     north band    issue word buffer (two entries), split into four stream buffers,
+                                return word register and merge
+   stations       die centre    a register rank with a skid buffer on each stream to and from
+                                the south slices
+   ring registers south band    the ring's input and output registers
+   reset and test south band    reset synchronizers of the top level
+   ============== ============= =================================================================
+
+``issue_ready`` depends only on the space in the word buffer, because the
+415 ps that the issue and return ports leave inside the unit allow no
+decode of the offered slots. A word leaves the buffer once every slice with
+a valid slot in it can take its record, so a slice whose pool is full holds
+up only the words that carry a record for it.
+
+Configuration ring, crossings and resets
+----------------------------------------
+
+The ring runs on ``ring_clk`` through the spine's input register, the
+stations of slices 1, 0, 2 and 3, and the spine's output register. Each
+station reaches its slice's ``clk`` side through one request toggle and one
+acknowledge toggle, each through a two-stage synchronizer (``lcr_sync``),
+with the address and data held stable while the access is in flight. No
+other signal crosses between the clocks, apart from the reset views below.
+
+Each level synchronizes each reset locally with asynchronous assertion and
+synchronous release (``lcr_reset_sync``, two ``DFFASRHQNx1`` stages kept out
+of scan and bypassed in ``test_mode``). Two plain register stages follow on
+the destination clock, so that the logic of a running clock domain sees the
+assertion on a clock edge too. Each reset is also synchronized into the
+other domain, so each side of a station sees both resets.
+
+.. table:: Station rules under reset
+
+   ============================ ===============================================================
+   Side                         Rule
+   ============================ ===============================================================
+   ring side, either reset seen the request toggle follows the synchronized acknowledge, no
+                                access is launched, and an access in flight is dropped (abort
+                                is reported if only ``rst_n`` cut it off)
+   ``clk`` side, own reset      the acknowledge is cleared and no request is served
+   ``clk`` side, ring reset     the acknowledge holds and no request is served
+   ============================ ===============================================================
+
+The minimum reset length follows from these rules. After a reset starts, the
+acknowledge stops changing within three ``clk`` cycles (2.5 ns). The ring side
+sees the reset within two ``ring_clk`` edges and its request toggle then
+follows the synchronized acknowledge within three more, about 30 ns after
+the reset started. The ``clk`` side must not serve again before that, and it
+leaves the reset four ``clk`` cycles after the pin rises. A reset of four
+``ring_clk`` cycles (40 ns, 48 ``clk`` cycles) leaves about 13 ns of margin and
+also clears every pipeline and handshake of both sides, the deepest being the
+five-stage slice pipeline.
+
+Test
+----
+
+Every flop except a synchronizer's first stage and the reset synchronizer
+cells is replaced by ``SDFHx1`` after the floorplan and stitched by location
+after a first global placement. That flop has only an inverted output, so
+the chains invert. Each slice has 16 ``clk`` chains and one ``ring_clk`` chain,
+and the top level has four and one. No chain mixes clocks.
+
+Clocks
+------
+
+``clk`` enters at the south edge of the spine. A top-level trunk runs up the
+spine to the die centre and branches symmetrically to the four slice clock
+pins, which sit at mid-height of each slice's inner edge, and to the spine's
+registers. Inside a slice the tree starts at its pin.
+
+.. table:: Clock budget at SS, from the ``clk`` port
+
+   ============================================ ======
+   Part                                         ps
+   ============================================ ======
+   trunk and branches to a slice pin            200
+   slice tree to every flop and macro pin       400
+   insertion, limit                             640
+   skew across both levels, macros included     120
+   ============================================ ======
+
+The 32 macro clock pins of a slice are balanced to the register mean, or at
+most 20 ps ahead of it. Skew alone cannot meet the macros' 50 ps input hold
+at both corners, because the tree's delay shrinks by about half from SS to
+FF. A branch 50 ps early at SS is only about 27 ps early at FF. Hold buffers
+are therefore planned on the macro inputs, about 1,000 in a slice with two or
+three on each address and data input. That is about 2% of the slice's cell
+area, against the limit of 7%.
+``ring_clk`` has its own small tree along the ring.
+
+Floorplan
+---------
+
+The die is a rectangle about twice as tall as wide, fixed at RTL freeze from
+56% slice utilization.
+
+.. table:: Die bands
+
+   ==================== ========== ===================== ===========
+   Band, west to east   Width (um) Band, north to south  Height (um)
+   ==================== ========== ===================== ===========
+   edge band            5          north band            14
+   west slices          103        north slices          250
+   spine                40         channel               8
+   east slices          103        south slices          250
+   edge band            5          south band            10
+   die                  256        die                   532
+   ==================== ========== ===================== ===========
+
+The slice is drawn as the north-west copy, with its outer edge to the west.
+
+- Traversal pins fill the west edge on M4 and M6, two tracks apart, in
+  bit-major order. M4 gives a pin every 0.096 um and M6 every 0.128 um, so
+  the 4,160 pins need 4,160 / (1/0.096 + 1/0.128) = 228 um of edge.
+- A 12 um port band holds the port buffers, R_in and R_out in pin order.
+- A datapath field about 52 um wide holds R1 to R3, the crossbars and the
+  merge in bit strips, bit ``b`` of every lane in one strip, with the select
+  logic at mid-height.
+- Two macro columns span the height, each of eight macros. Four
+  ``fakeregfile_128x64`` (33.6 um) and four ``fakeregfile_64x64`` (28.0 um) stack
+  to 246.4 um. Column one holds banks 0 and 1 and column two banks 2 and 3.
+  Each column has its bits 63:0 halves in its lower half and its bits 127:64
+  halves in its upper half, so each macro sits beside the bit strips that it
+  serves. Pins face west, with a 6 um channel west of each column.
+- An inner band about 10 um wide, east of the macros, holds the issue and hit
+  logic, control, counters, the ring station and the crossings. The inner-edge
+  pins and the clock pin sit around mid-height on the east edge.
+
+The issue and hit pins spread over the central 70 um of the north edge on
+M5 and M7. Slices route to M6, including their power straps and pins, and
+the top routes signals to M7, with M8 and M9 for power. A slice's power pins
+are symmetric about its horizontal centre line, so every copy lands on the
+same top grid.
+
+Power
+-----
+
+Static IR drop is at most 3% per rail, shared as 1% inside the slice and 2%
+at the top, with 1.4 mW for each ``fakeregfile_128x64`` and 0.9 mW for each
+``fakeregfile_64x64``. The macros of one slice add 8 x 1.4 + 8 x 0.9 = 18.4 mW.
+
+Size
+----
+
+.. table:: Planned size
+
+   ============= ============= ==================================================================
+   Level         Planned cells Main contents
+   ============= ============= ==================================================================
+   ``lcr_slice`` 70,000        five record ranks (10,400 flops at 16 lanes), crossbar, retire
+                               crossbar, merge, port buffers
+   ``lcr_top``   25,000        port buffers (about 17,800), port stage, stations, ring registers
+   ============= ============= ==================================================================
+
+The first estimate at 16 lanes is about 10,300 um2 of cells and 4,120 um2 of
+macros per slice, which gives 103 x 250 um at 56% utilization.
