@@ -4,6 +4,8 @@ package lcr_pkg;
   // sizing
   parameter int LANES = 16;
   parameter int SLICES = 4;
+  parameter int LANE_BITS = $clog2(LANES);
+  parameter int LANE_COUNT_BITS = $clog2(LANES + 1);
 
   // records
   parameter int RECORD_BITS = 128;
@@ -24,11 +26,17 @@ package lcr_pkg;
   parameter int POOL_BANKS = 4;
   parameter int POOL_ROWS = 128;
   parameter int POOL_RECORDS = POOL_BANKS * POOL_ROWS;
+  parameter int POOL_ROW_BITS = $clog2(POOL_ROWS);
+  parameter int POOL_INDEX_BITS = $clog2(POOL_RECORDS);
+  parameter int POOL_COUNT_BITS = $clog2(POOL_RECORDS + 1);
 
   // result queue: four banks of 64 hit records
   parameter int QUEUE_BANKS = 4;
   parameter int QUEUE_ROWS = 64;
   parameter int QUEUE_RECORDS = QUEUE_BANKS * QUEUE_ROWS;
+  parameter int QUEUE_ROW_BITS = $clog2(QUEUE_ROWS);
+  parameter int QUEUE_INDEX_BITS = $clog2(QUEUE_RECORDS);
+  parameter int QUEUE_COUNT_BITS = $clog2(QUEUE_RECORDS + 1);
 
   // configuration ring
   parameter int RING_BITS = 16;
