@@ -24,7 +24,7 @@ module lcr_queue
 
   logic [QUEUE_INDEX_BITS:0]                read_pointer;
   logic [QUEUE_INDEX_BITS:0]                write_pointer;
-  logic [1:0]                               read_bank;
+  logic [3:0][1:0]                          read_bank;
   logic [QUEUE_BANKS-1:0]                   read_enable;
   logic [QUEUE_BANKS-1:0][RECORD_BITS-1:0]  read_data;
   logic [RECORD_BITS-1:0]                   incoming;
@@ -92,7 +92,7 @@ module lcr_queue
       in_flight <= 1'b0;
     end else begin
       read_pointer <= read_now ? read_pointer_next : read_pointer;
-      read_bank <= read_pointer[1:0];
+      read_bank <= {4{read_pointer[1:0]}};
       write_pointer <= write_pointer + (QUEUE_INDEX_BITS+1)'(written);
       in_flight <= read_now;
     end
@@ -114,7 +114,13 @@ module lcr_queue
   end
 
   // two-entry output buffer
-  assign incoming = read_data[read_bank];
+  // Select the bank with one copy of the bank number for each quarter of
+  // the record, to split the fan-out over the slice's height.
+  always_comb begin
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      incoming[quarter*32 +: 32] = read_data[read_bank[quarter]][quarter*32 +: 32];
+    end
+  end
   assign head_load = (~head_valid | take) & (tail_valid | in_flight);
   assign tail_load = in_flight & ((head_valid & ~tail_valid & ~take) | (tail_valid & take));
 

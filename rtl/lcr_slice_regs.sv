@@ -44,6 +44,10 @@ module lcr_slice_regs
   logic [RING_BITS-1:0] drop_count;
   logic [2:0]           refill_lanes;
   logic [2:0]           retire_lanes;
+  logic                 step_event;
+  logic [2:0]           refill_event;
+  logic [2:0]           retire_event;
+  logic [LANE_COUNT_BITS-1:0] drop_event;
 
   // control register, gated on write
   // The reset loads through the gate's enable.
@@ -71,6 +75,22 @@ module lcr_slice_regs
   assign refill_lanes = 3'(refill[1]) + 3'(refill[2]) + 3'(refill[3]) + 3'(refill[4]);
   assign retire_lanes = 3'(retire[1]) + 3'(retire[2]) + 3'(retire[3]) + 3'(retire[4]);
 
+  // Register the events beside the counters, because the prefix-sum
+  // registers that give them sit across the datapath field.
+  always_ff @(posedge clk) begin
+    if (main_reset) begin
+      step_event <= 1'b0;
+      refill_event <= '0;
+      retire_event <= '0;
+      drop_event <= '0;
+    end else begin
+      step_event <= step_taken;
+      refill_event <= refill_lanes;
+      retire_event <= retire_lanes;
+      drop_event <= drop_lanes;
+    end
+  end
+
   // event counters
   always_ff @(posedge clk) begin
     if (main_reset) begin
@@ -79,10 +99,10 @@ module lcr_slice_regs
       retire_count <= '0;
       drop_count <= '0;
     end else begin
-      step_count <= step_count + RING_BITS'(step_taken);
-      refill_count <= refill_count + RING_BITS'(refill_lanes);
-      retire_count <= retire_count + RING_BITS'(retire_lanes);
-      drop_count <= drop_count + RING_BITS'(drop_lanes);
+      step_count <= step_count + RING_BITS'(step_event);
+      refill_count <= refill_count + RING_BITS'(refill_event);
+      retire_count <= retire_count + RING_BITS'(retire_event);
+      drop_count <= drop_count + RING_BITS'(drop_event);
     end
   end
 

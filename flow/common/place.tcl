@@ -35,8 +35,12 @@ if {[file exists $level_script]} {
 # Place for timing and repair
 global_placement -timing_driven -density $env(PLACE_DENSITY)
 repair_design -case_ports
+repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose
+
+# Join new cells to the supplies
+global_connect
 
 # Report at the slow corner, ideal clocks
 report_design_area
