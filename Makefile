@@ -101,3 +101,9 @@ images: $(addprefix image-,$(LEVELS))
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+# Continuous integration: function, flow, early sign-off, floorplan and
+# equivalence checks, with a closing count of passed and failed steps
+.PHONY: ci
+ci:
+	tests/run_ci.sh

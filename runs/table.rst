@@ -1,0 +1,19 @@
+Runs
+====
+
+Each row is one run of the flow. Setup figures are at the slow corner in
+``func``, with ideal clocks until the clock tree exists. Hold is at the fast
+corner once the flow loads it; placement runs load the slow corner only, so
+their hold column is empty. Area is the placed cell area without macros or
+slices. A run record with the
+same name gives the cause and the fix where a run decided something.
+
+.. table:: Runs
+
+   ============ ========= ========= ======== ======== ========= ======== ===== ============ ================================
+   Run          Level     Stage     WNS (ps) TNS (ps) Hold (ps) Overflow DRC   Area (um2)   Record
+   ============ ========= ========= ======== ======== ========= ======== ===== ============ ================================
+   slice-p1     lcr_slice placement -49.4    -132.7   —         not run  —     8,595        slice-placement     
+   slice-p2     lcr_slice placement 0.0      0.0      —         not run  —     8,615        slice-placement     
+   top-p1       lcr_top   placement 0.0      0.0      —         not run  —     5,602        top-placement     
+   ============ ========= ========= ======== ======== ========= ======== ===== ============ ================================

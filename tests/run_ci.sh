@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failed_steps=()
+
+# Run one step, log it and count the result
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "== $name: $*"
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failed_steps+=("$name")
+        echo "   FAILED in $((SECONDS - start)) s, last lines of $log_dir/$name.log:"
+        tail -n 15 "$log_dir/$name.log" | sed 's/^/   | /'
+    fi
+}
+
+# Locked limits
+step lock signoff lock
+
+# Testbench, design description and mutants at each level
+for level in lcr_slice lcr_top; do
+    step "function_$level" signoff run "signoff/$level.toml" \
+        --only lock,design,bench,mutants -j "$threads" --out "build/signoff/ci_function_$level"
+done
+
+# Flow at full size, as far as it goes
+step flow make place THREADS="$threads"
+
+# Constraints and taps on each placed level
+for level in lcr_slice lcr_top; do
+    step "early_$level" signoff run "signoff/$level.toml" \
+        --early "build/$level/3_place.def" -j "$threads" --out "build/signoff/ci_early_$level"
+done
+
+# Floorplan and scan plan, with the bad case that must fail
+step floorplan make check-floorplan THREADS="$threads"
+
+# Last netlist of the flow against the RTL
+step equivalence make eqcheck THREADS="$threads"
+
+echo
+if [ "$failed" -gt 0 ]; then
+    echo "failed steps: ${failed_steps[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
