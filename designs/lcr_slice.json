@@ -51,13 +51,24 @@
       "rtl/lcr_spine.sv",
       "rtl/lcr_top.sv",
       "model/lcr_model.sv",
+      "tb/lcr_bench_pkg.sv",
       "tb/lcr_top_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=starve +seed=2",
+      "+test=partial +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=refill_off +seed=5",
+      "+test=ring +seed=6",
+      "+test=reset_traffic +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_sweep_main +seed=8",
+      "+test=reset_sweep_ring +seed=9",
+      "+test=reset_sweep_both +seed=10",
+      "+test=xcheck +seed=11"
     ],
     "instance": "dut.u_slice_nw"
   },
