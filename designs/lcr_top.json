@@ -75,7 +75,8 @@
   "model": "model/lcr_model.sv",
   "macros": [
     "fakeregfile_128x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "lcr_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -23,3 +23,9 @@ sdc = ["constraints/lcr_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/lcr_top_shift.sdc"]
+
+# hardened slice, placed four times
+[[macro]]
+name = "lcr_slice"
+lef = "build/lcr_top/slice_views/lcr_slice.lef"
+lib = { slow = "build/lcr_top/slice_views/lcr_slice_slow.lib", typical = "build/lcr_top/slice_views/lcr_slice_typical.lib", fast = "build/lcr_top/slice_views/lcr_slice_fast.lib" }

@@ -8,7 +8,6 @@ LEVELS += lcr_top
 lcr_slice_ABSTRACT_DB ?= $(BUILD)/lcr_slice/3_place.odb
 SLICE_VIEWS := $(BUILD)/lcr_top/slice_views
 SLICE_VIEW_SDC := constraints/lcr_slice_func.sdc
-FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 SLICE_MACROS := $(foreach macro,$(lcr_slice_MACROS),$(LEF_DIR)/$(macro).lef)
 SLICE_MACRO_LIBS := $(foreach macro,$(lcr_slice_MACROS),$(LIB_DIR)/$(macro).lib)
 SLICE_VIEW_INPUTS := $(lcr_slice_ABSTRACT_DB) flow/lcr_top/abstract.tcl $(sort $(wildcard constraints/lcr_slice_*.sdc))
@@ -26,6 +25,12 @@ $(SLICE_VIEWS)/lcr_slice.lef $(SLICE_VIEWS)/lcr_slice_slow.lib &: $(SLICE_VIEW_I
 	env $(SLICE_VIEW_ENV) VIEW_CORNER=slow VIEW_LIBS='$(SLOW_LIBS)' THREADS=$(THREADS) \
 	  $(PNR_RUN) flow/lcr_top/abstract.tcl 2>&1 | tee $(SLICE_VIEWS)/slow.log
 
+$(SLICE_VIEWS)/lcr_slice_typical.lib: $(SLICE_VIEW_INPUTS)
+	@echo "slice views, typical corner"
+	@mkdir -p $(SLICE_VIEWS)
+	env $(SLICE_VIEW_ENV) VIEW_CORNER=typical VIEW_LIBS='$(TYPICAL_LIBS)' THREADS=$(THREADS) \
+	  $(PNR_RUN) flow/lcr_top/abstract.tcl 2>&1 | tee $(SLICE_VIEWS)/typical.log
+
 $(SLICE_VIEWS)/lcr_slice_fast.lib: $(SLICE_VIEW_INPUTS)
 	@echo "slice views, fast corner"
 	@mkdir -p $(SLICE_VIEWS)
@@ -33,7 +38,7 @@ $(SLICE_VIEWS)/lcr_slice_fast.lib: $(SLICE_VIEW_INPUTS)
 	  $(PNR_RUN) flow/lcr_top/abstract.tcl 2>&1 | tee $(SLICE_VIEWS)/fast.log
 
 .PHONY: slice-views
-slice-views: $(SLICE_VIEWS)/lcr_slice.lef $(SLICE_VIEWS)/lcr_slice_slow.lib $(SLICE_VIEWS)/lcr_slice_fast.lib
+slice-views: $(SLICE_VIEWS)/lcr_slice.lef $(SLICE_VIEWS)/lcr_slice_slow.lib $(SLICE_VIEWS)/lcr_slice_typical.lib $(SLICE_VIEWS)/lcr_slice_fast.lib
 
 # top settings
 lcr_top_RTL := rtl/lcr_pkg.sv $(filter-out rtl/lcr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -41,6 +46,9 @@ lcr_top_BLACKBOXES := lcr_slice
 lcr_top_MACROS := lcr_slice
 lcr_top_MACRO_LEFS := $(SLICE_VIEWS)/lcr_slice.lef
 lcr_top_MACRO_LIBS := $(SLICE_VIEWS)/lcr_slice_slow.lib
+lcr_top_MACRO_FAST_LIBS := $(SLICE_VIEWS)/lcr_slice_fast.lib
+lcr_top_VIEW_FILES := $(SLICE_VIEWS)/lcr_slice.lef $(SLICE_VIEWS)/lcr_slice_slow.lib $(SLICE_VIEWS)/lcr_slice_fast.lib
+lcr_top_GDS_FILES := $(BUILD)/lcr_slice/6_final.gds
 lcr_top_SDC := constraints/lcr_top_func.sdc
 lcr_top_SDC_FILES := constraints/lcr_top_func.sdc constraints/lcr_top_shift.sdc
 
@@ -60,9 +68,23 @@ lcr_top_SETTINGS := \
   SCAN_GROUPS=clk:68-71,ring_clk:72 \
   PLACE_DENSITY=0.60
 
+# clock tree, hold repair and routing
+lcr_top_LATE_SETTINGS := \
+  MIN_CLOCK_LAYER=M5 \
+  CLOCK_WIRE_LAYER=M5 \
+  CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L \
+  CTS_BUFFERS=BUFx8_ASAP7_75t_L,BUFx12f_ASAP7_75t_L \
+  CTS_MAX_SKEW=30 \
+  CTS_CLUSTER_SIZE=24 \
+  CTS_CLUSTER_DIAMETER=15 \
+  HOLD_MARGIN=3 \
+  HOLD_CELLS=HB1xp67_ASAP7_75t_L,HB2xp67_ASAP7_75t_L,HB3xp67_ASAP7_75t_L,HB4xp67_ASAP7_75t_L \
+  HOLD_BUFFER_NAMES=hold* \
+  ROUTING_ADJUSTMENT=0.25
+
 # The top needs the slice views before synthesis and the floorplan
 $(BUILD)/lcr_top/1_synth.stamp: $(SLICE_VIEWS)/lcr_slice_slow.lib
-$(BUILD)/lcr_top/2_floorplan.stamp: $(SLICE_VIEWS)/lcr_slice.lef
+$(BUILD)/lcr_top/2_floorplan.stamp: $(SLICE_VIEWS)/lcr_slice.lef $(SLICE_VIEWS)/lcr_slice_typical.lib $(SLICE_VIEWS)/lcr_slice_fast.lib
 
 # floorplan and scan checks
 # The bad case must fail with the named fault, so that the check is seen to
