@@ -16,3 +16,4 @@ PNR_HOOK_FILES := $(wildcard $(PNR_HOOKS)/*.tcl)
 
 # equivalence check targets
 include tools/eqcheck.mk
+include tools/sim.mk
