@@ -37,6 +37,9 @@ for level in lcr_slice lcr_top; do
         --only lock,design,bench,mutants -j "$threads" --out "build/signoff/ci_function_$level"
 done
 
+# Four-state run: no control output unknown after reset, and the bad case
+step xcheck make xcheck xcheck-bad THREADS="$threads"
+
 # Flow at full size, as far as it goes
 step flow make place THREADS="$threads"
 
