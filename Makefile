@@ -9,6 +9,7 @@ THREADS ?= 4
 BUILD := build
 LEVELS := lcr_slice
 STAGES := synth floorplan place
+LATE_STAGES := cts grt route eco final
 
 include tools/tools.mk
 include flow/common/platform.mk
@@ -27,6 +28,13 @@ KIT_ENV = \
   TAP_CELL='$(TAP_CELL)' \
   SCAN_CELL='$(SCAN_CELL)' \
   PORT_BUFFER='$(PORT_BUFFER)'
+
+# Further environment of the stages from the clock tree on
+CORNER_ENV = \
+  FAST_LIBS='$(FAST_LIBS)' \
+  FILL_CELLS='$(FILL_CELLS)' \
+  RC_RULES='$(RC_RULES)' \
+  PNR_HOOKS='$(PNR_HOOKS)'
 
 # Rewrite a stamp only when the hash of its inputs changes, so that make
 # follows content rather than dates. $(1) is a file list, $(2) settings text.
@@ -53,10 +61,20 @@ $(1)_ENV = $(KIT_ENV) \
   $$(foreach setting,$$($(1)_SETTINGS),'$$(setting)')
 $(1)_FLOOR_SCRIPTS := flow/common/libraries.tcl flow/common/floorplan.tcl flow/common/scan_swap.tcl flow/$(1)/floorplan.tcl
 $(1)_PLACE_SCRIPTS := flow/common/libraries.tcl flow/common/place.tcl flow/common/scan_stitch.tcl $$(wildcard flow/$(1)/place.tcl)
+$(1)_MACRO_FAST_LIBS ?= $$($(1)_MACRO_LIBS)
+$(1)_LATE_ENV = $$($(1)_ENV) $(CORNER_ENV) \
+  MACRO_FAST_LIBS='$$($(1)_MACRO_FAST_LIBS)' \
+  $$(foreach setting,$$($(1)_LATE_SETTINGS),'$$(setting)')
+$(1)_REPORT_SCRIPTS := flow/common/corners.tcl flow/common/clock_report.tcl flow/common/cell_report.tcl $(PNR_HOOK_FILES)
+$(1)_CTS_SCRIPTS := $$($(1)_REPORT_SCRIPTS) flow/common/cts.tcl flow/common/macro_clocks.tcl $$(wildcard flow/$(1)/cts.tcl)
+$(1)_GRT_SCRIPTS := $$($(1)_REPORT_SCRIPTS) flow/common/global_route.tcl $$(wildcard flow/$(1)/route.tcl)
+$(1)_ROUTE_SCRIPTS := $$($(1)_REPORT_SCRIPTS) flow/common/route.tcl $$(wildcard flow/$(1)/route.tcl)
+$(1)_ECO_SCRIPTS := $$($(1)_REPORT_SCRIPTS) flow/common/eco.tcl $$(wildcard flow/$(1)/route.tcl)
+$(1)_FINAL_SCRIPTS := $$($(1)_REPORT_SCRIPTS) flow/common/final.tcl $$(wildcard flow/$(1)/route.tcl)
 
 # synthesis
 $$($(1)_DIR)/1_synth.stamp: FORCE
-	$$(call write_stamp,$$($(1)_RTL) $$($(1)_SDC_FILES) tools/synth.tcl,$(SLOW_LIBS) $$($(1)_MACRO_LIBS) $(DONT_USE) $$($(1)_BLACKBOXES))
+	$$(call write_stamp,$$($(1)_RTL) $$($(1)_SDC_FILES) tools/synth.tcl $$($(1)_VIEW_FILES),$(SLOW_LIBS) $$($(1)_MACRO_LIBS) $(DONT_USE) $$($(1)_BLACKBOXES))
 
 $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/1_synth.stamp
 	@echo "synthesis of $(1)"
@@ -66,7 +84,7 @@ $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/1_synth.stamp
 
 # floorplan, macros, pins, grid, taps and scan swap
 $$($(1)_DIR)/2_floorplan.stamp: $$($(1)_DIR)/1_synth.v FORCE
-	$$(call write_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_FLOOR_SCRIPTS),$$($(1)_ENV))
+	$$(call write_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_FLOOR_SCRIPTS) $$($(1)_VIEW_FILES),$$($(1)_ENV))
 
 $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/2_floorplan.stamp
 	@echo "floorplan of $(1)"
@@ -84,19 +102,76 @@ $$($(1)_DIR)/3_place.png: $$($(1)_DIR)/3_place.odb flow/common/image.tcl
 	@env $$($(1)_ENV) IMAGE_DEF='$$($(1)_DIR)/3_place.def' IMAGE_PNG='$$@' QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/common/image.tcl 2>&1 | tee $$($(1)_DIR)/3_place_image.log
 
+# clock trees, then setup and hold repair at both corners
+$$($(1)_DIR)/4_cts.stamp: $$($(1)_DIR)/3_place.odb FORCE
+	$$(call write_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_CTS_SCRIPTS) $$($(1)_VIEW_FILES),$$($(1)_LATE_ENV))
+
+$$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.stamp
+	@echo "clock tree of $(1)"
+	@env $$($(1)_LATE_ENV) THREADS=$(THREADS) $$(PNR_RUN) flow/common/cts.tcl 2>&1 | tee $$($(1)_DIR)/4_cts.log
+
+# global route, with repair on its wires
+$$($(1)_DIR)/5_1_grt.stamp: $$($(1)_DIR)/4_cts.odb FORCE
+	$$(call write_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_GRT_SCRIPTS),$$($(1)_LATE_ENV))
+
+$$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/5_1_grt.stamp
+	@echo "global route of $(1)"
+	@env $$($(1)_LATE_ENV) THREADS=$(THREADS) $$(PNR_RUN) flow/common/global_route.tcl 2>&1 | tee $$($(1)_DIR)/5_1_grt.log
+
+# detailed route and fillers
+$$($(1)_DIR)/5_route.stamp: $$($(1)_DIR)/5_1_grt.odb FORCE
+	$$(call write_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_ROUTE_SCRIPTS),$$($(1)_LATE_ENV))
+
+$$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.stamp
+	@echo "detailed route of $(1)"
+	@env $$($(1)_LATE_ENV) THREADS=$(THREADS) $$(PNR_RUN) flow/common/route.tcl 2>&1 | tee $$($(1)_DIR)/5_route.log
+
+# repair of the last violations on the routed design, if any
+$$($(1)_DIR)/5_eco.stamp: $$($(1)_DIR)/5_route.odb FORCE
+	$$(call write_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_ECO_SCRIPTS),$$($(1)_LATE_ENV))
+
+$$($(1)_DIR)/5_eco.odb: $$($(1)_DIR)/5_eco.stamp
+	@echo "routed repair of $(1)"
+	@env $$($(1)_LATE_ENV) THREADS=$(THREADS) $$(PNR_RUN) flow/common/eco.tcl 2>&1 | tee $$($(1)_DIR)/5_eco.log
+
+# final database, netlist, parasitics and reports
+$$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/5_eco.odb FORCE
+	$$(call write_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_FINAL_SCRIPTS),$$($(1)_LATE_ENV))
+
+$$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.stamp
+	@echo "final database of $(1)"
+	@env $$($(1)_LATE_ENV) THREADS=$(THREADS) $$(PNR_RUN) flow/common/final.tcl 2>&1 | tee $$($(1)_DIR)/6_final.log
+
+$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb flow/common/gds_merge.py $$($(1)_GDS_FILES)
+	@echo "layout of $(1)"
+	$(PYTHON_EXE) flow/common/gds_merge.py --def $$($(1)_DIR)/6_final.def --tech $(KLAYOUT_TECH) \
+	  --lefs $(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS) --gds $(CELL_GDS) $$($(1)_GDS_FILES) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $$@ 2>&1 | tee $$($(1)_DIR)/6_final_gds.log
+
+$$($(1)_DIR)/6_final.png: $$($(1)_DIR)/6_final.odb flow/common/image.tcl
+	@env $$($(1)_ENV) IMAGE_DEF='$$($(1)_DIR)/6_final.def' IMAGE_PNG='$$@' QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/common/image.tcl 2>&1 | tee $$($(1)_DIR)/6_final_image.log
+
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) image-$(1) clean-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1)
 synth-$(1): $$($(1)_DIR)/1_synth.v
 floorplan-$(1): $$($(1)_DIR)/2_floorplan.odb
 place-$(1): $$($(1)_DIR)/3_place.odb
 image-$(1): $$($(1)_DIR)/3_place.png
+cts-$(1): $$($(1)_DIR)/4_cts.odb
+grt-$(1): $$($(1)_DIR)/5_1_grt.odb
+route-$(1): $$($(1)_DIR)/5_route.odb
+eco-$(1): $$($(1)_DIR)/5_eco.odb
+final-$(1): $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.gds $$($(1)_DIR)/6_final.png $$($(1)_HANDOFF)
+gds-$(1): $$($(1)_DIR)/6_final.gds
 clean-$(1):
 	rm -rf $$($(1)_DIR)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-.PHONY: $(STAGES) images clean
-$(foreach stage,$(STAGES),$(eval $(stage): $(addprefix $(stage)-,$(LEVELS))))
+.PHONY: $(STAGES) $(LATE_STAGES) images clean
+$(foreach stage,$(STAGES) $(LATE_STAGES),$(eval $(stage): $(addprefix $(stage)-,$(LEVELS))))
 images: $(addprefix image-,$(LEVELS))
 
 clean:

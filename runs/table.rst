@@ -10,10 +10,14 @@ same name gives the cause and the fix where a run decided something.
 
 .. table:: Runs
 
-   ============ ========= ========= ======== ======== ========= ======== ===== ============ ================================
-   Run          Level     Stage     WNS (ps) TNS (ps) Hold (ps) Overflow DRC   Area (um2)   Record
-   ============ ========= ========= ======== ======== ========= ======== ===== ============ ================================
-   slice-p1     lcr_slice placement -49.4    -132.7   —         not run  —     8,595        slice-placement     
-   slice-p2     lcr_slice placement 0.0      0.0      —         not run  —     8,615        slice-placement     
-   top-p1       lcr_top   placement 0.0      0.0      —         not run  —     5,602        top-placement     
-   ============ ========= ========= ======== ======== ========= ======== ===== ============ ================================
+   ======== ========= ============== ========= ========= ========= ======== ===== ========== ==================
+   Run      Level     Stage          WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC   Area (um2) Record
+   ======== ========= ============== ========= ========= ========= ======== ===== ========== ==================
+   slice-p1 lcr_slice placement      -49.4     -132.7    —         not run  —     8,595      slice-placement
+   slice-p2 lcr_slice placement      0.0       0.0       —         not run  —     8,615      slice-placement
+   top-p1   lcr_top   placement      0.0       0.0       —         not run  —     5,602      top-placement
+   slice-c1 lcr_slice clock tree     -2.5      -2.9      -26.5     not run  —     9,907      slice-clock-tree
+   slice-c2 lcr_slice clock tree     -3.7      -3.9      3.2       not run  —     9,767      slice-clock-tree
+   slice-g1 lcr_slice global route   -69.7     -454.9    -1.1      0        —     9,920      slice-global-route
+   slice-r1 lcr_slice detailed route not timed not timed not timed 0        1,406 9,920      slice-global-route
+   ======== ========= ============== ========= ========= ========= ======== ===== ========== ==================

@@ -15,6 +15,9 @@ SLOW_LIBS := \
   $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
 
+# fast corner, LVT
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+
 # Small cells are barred to ease routing. Plain flops without a scan twin
 # (DFFHQx4 and the falling-edge ones) are barred, because the scan swap
 # replaces every plain flop by SDFHx1.
@@ -23,3 +26,11 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* DHL* DLL*
 TAP_CELL := TAPCELL_ASAP7_75t_L
 SCAN_CELL := SDFHx1_ASAP7_75t_L
 PORT_BUFFER := BUFx2_ASAP7_75t_L
+FILL_CELLS := FILLER_ASAP7_75t_L,FILLERxp5_ASAP7_75t_L
+RC_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# layout streams
+PYTHON_EXE ?= python3
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+GDS_ALLOW_EMPTY := fakeregfile_.*

@@ -16,7 +16,10 @@ foreach lib [concat $env(VIEW_LIBS) $env(MACRO_LIBS)] {
 }
 
 # Read the slice's latest database
+# A routed database has its clock tree, so the views carry its latency.
 read_db $env(SLICE_DB)
+set routed [expr {[[[ord::get_db_block] findNet clk] getWire] ne "NULL"}]
+set ::clock_tree_built $routed
 
 # Read the slice constraints without their input drivers
 # The timing model would count the driving cell into every arc, so the top
@@ -27,7 +30,11 @@ read_sdc $env(VIEW_SDC)
 rename set_driving_cell {}
 rename set_driving_cell_ignored set_driving_cell
 source $env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+    extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 # Write the timing view
 write_timing_model -library_name lcr_slice_$corner -cell_name lcr_slice $view_dir/lcr_slice_$corner.lib

@@ -1,0 +1,50 @@
+# Routed repair stage
+
+source $env(FLOW_DIR)/common/corners.tcl
+set build_dir $env(BUILD_DIR)
+
+# Read the routed design
+read_db $build_dir/5_route.odb
+set ::clock_tree_built 1
+read_sdc $env(SDC)
+source $env(PLATFORM_DIR)/setRC.tcl
+set level_script $env(FLOW_DIR)/$env(LEVEL)/route.tcl
+if {[file exists $level_script]} {
+    source $level_script
+}
+set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) \
+    -clock $env(MIN_CLOCK_LAYER)-$env(MAX_ROUTING_LAYER)
+
+# Time on extracted wires
+extract_parasitics -ext_model_file $env(RC_RULES)
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+puts [format "routed slack: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+
+# Repair only what fails
+if {$setup_slack < 0 || $hold_slack < 0} {
+    remove_fillers
+    global_route -start_incremental
+    if {$setup_slack < 0} {
+        repair_timing -setup -skip_pin_swap
+    }
+    if {$hold_slack < 0} {
+        unset_dont_use [split $env(HOLD_CELLS) ,]
+        repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+    }
+    detailed_placement
+    global_connect
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/5_eco_drc.rpt -bottom_routing_layer $env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $env(MAX_ROUTING_LAYER) -droute_end_iter 64 -verbose 1
+    filler_placement [split $env(FILL_CELLS) ,]
+    global_connect
+    extract_parasitics -ext_model_file $env(RC_RULES)
+    puts [format "after repair: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+} else {
+    puts "nothing to repair"
+}
+
+# Save
+write_db $build_dir/5_eco.odb
+write_def $build_dir/5_eco.def

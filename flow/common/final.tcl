@@ -1,0 +1,40 @@
+# Final stage
+
+source $env(FLOW_DIR)/common/corners.tcl
+set build_dir $env(BUILD_DIR)
+
+# Read the routed design
+read_db $build_dir/5_eco.odb
+set ::clock_tree_built 1
+read_sdc $env(SDC)
+source $env(PLATFORM_DIR)/setRC.tcl
+set level_script $env(FLOW_DIR)/$env(LEVEL)/route.tcl
+if {[file exists $level_script]} {
+    source $level_script
+}
+
+# Extract
+# The kit has one set of extraction rules, so both corners read the same
+# parasitics.
+extract_parasitics -ext_model_file $env(RC_RULES)
+write_spef $build_dir/6_final.spef
+
+# Report at both corners
+report_design_area
+report_checks -path_delay max -corner slow -format slack_only
+report_checks -path_delay min -corner fast -format slack_only
+report_checks -path_delay min -corner slow -format slack_only
+report_checks -path_delay max -corner fast -format slack_only
+report_tns
+report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build_dir/6_final_timing.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $build_dir/6_final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/6_final_limits.rpt
+source $env(FLOW_DIR)/common/clock_report.tcl
+write_clock_report $build_dir/6_final_clock.rpt
+source $env(FLOW_DIR)/common/cell_report.tcl
+
+# Write the hand-off views
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog -remove_cells [list $env(TAP_CELL) {*}[split $env(FILL_CELLS) ,]] $build_dir/6_final.v
+write_sdc $build_dir/6_final.sdc
