@@ -108,3 +108,10 @@ check-floorplan-bad:
 	else \
 	  cat $(BUILD)/check_floorplan_bad.log; echo "FAIL: the bad case failed for another reason"; exit 1; \
 	fi
+
+# targets that sign-off does not measure, on a stage's database
+TARGET_STAGE ?= 3_place
+.PHONY: check-targets check-targets-lcr_slice check-targets-lcr_top
+check-targets: check-targets-lcr_slice check-targets-lcr_top
+check-targets-lcr_slice check-targets-lcr_top: check-targets-%:
+	@env $($*_ENV) HOLD_BUFFER_NAMES='hold*' CHECK_DB='$(BUILD)/$*/$(TARGET_STAGE).odb' $(PNR_RUN) tests/check_targets.tcl

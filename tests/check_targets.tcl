@@ -1,0 +1,73 @@
+# Targets outside the sign-off checks
+
+# specification's limits
+set hold_share_limit 7.0
+set slvt_share_limit 35.0
+set aspect_low 1.8
+set aspect_high 2.2
+
+set failures 0
+proc judge {name value ok text} {
+    global failures
+    if {$ok} {
+        puts [format "PASS  %-18s %s" $name $text]
+    } else {
+        puts [format "FAIL  %-18s %s" $name $text]
+        incr failures
+    }
+}
+
+# Read the database
+source $env(FLOW_DIR)/common/libraries.tcl
+if {![file exists $env(CHECK_DB)]} {
+    puts "FAIL  database           $env(CHECK_DB) does not exist"
+    exit 1
+}
+read_db $env(CHECK_DB)
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+puts "targets of $env(LEVEL) in $env(CHECK_DB)"
+
+# Count cells, hold buffers and SLVT cells
+set cell_count 0
+set cell_area 0.0
+set hold_area 0.0
+set slvt_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master getName] eq $env(TAP_CELL)} continue
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    incr cell_count
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match $env(HOLD_BUFFER_NAMES) [$inst getName]]} {
+        set hold_area [expr {$hold_area + $area}]
+    }
+    if {[string match *_SL [$master getName]]} {
+        incr slvt_count
+    }
+}
+if {$cell_count == 0} {
+    puts "FAIL  cells              no standard cells found"
+    exit 1
+}
+
+# Judge hold buffers and threshold voltages
+set hold_share [expr {100.0 * $hold_area / $cell_area}]
+judge hold_buffers $hold_share [expr {$hold_share < $hold_share_limit}] \
+    [format "%.2f%% of %.1f um2 of cell area, limit under %.1f%%" $hold_share $cell_area $hold_share_limit]
+set slvt_share [expr {100.0 * $slvt_count / $cell_count}]
+judge slvt_cells $slvt_share [expr {$slvt_share <= $slvt_share_limit}] \
+    [format "%.2f%% of %d cells, limit %.1f%%" $slvt_share $cell_count $slvt_share_limit]
+
+# Judge the die's shape at the top
+if {$env(LEVEL) eq "lcr_top"} {
+    set die [$block getDieArea]
+    set width [expr {[$die dx] / double($dbu)}]
+    set height [expr {[$die dy] / double($dbu)}]
+    set aspect [expr {$height / $width}]
+    judge die_aspect $aspect [expr {$aspect >= $aspect_low && $aspect <= $aspect_high}] \
+        [format "%.1f x %.1f um, %.2f to 1, expected %.1f to %.1f" $width $height $aspect $aspect_low $aspect_high]
+}
+
+puts "targets: $failures failed"
+exit [expr {$failures > 0}]
