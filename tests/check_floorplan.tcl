@@ -1,13 +1,14 @@
 # Floorplan and scan plan check
 
 # expected floorplan and scan plan of each level
-# utilization is the band for cells and macros over the core, channel the
+# utilization is the band for cells and macros over the placed core, which
+# sits below the 56% target of the routed slice, channel the
 # widest plain channel between macros, chains the count on each clock, and
 # chain_spread the largest difference in length between chains of a clock.
 set expected {
     lcr_slice {
         settings {CORE_UTILIZATION 0.56 MACRO_CHANNEL 6 MAX_ROUTING_LAYER M6}
-        utilization {0.50 0.66}
+        utilization {0.46 0.60}
         halo 0.5
         macro_orientation R0
         macro_columns 2

@@ -10,6 +10,7 @@ lcr_slice_SDC_FILES := $(sort $(wildcard constraints/lcr_slice_*.sdc))
 # floorplan, scan and placement
 lcr_slice_SETTINGS := \
   CORE_UTILIZATION=0.56 \
+  CELL_GROWTH=1.43 \
   CORE_HEIGHT=250.02 \
   MACRO_CHANNEL=6 \
   INNER_BAND=10 \

@@ -21,9 +21,13 @@ foreach inst [$block getInsts] {
 
 # Size the outline
 # The height is set by the pins and the macro columns, so the width follows
-# from the utilization. Both are whole sites and rows.
+# from the utilization. Both are whole sites and rows. The utilization
+# target holds for the routed slice, so the synthesized cell area is scaled
+# by the growth that scan, port buffers, the clock tree and hold repair
+# brought in run slice-g1.
 set height $env(CORE_HEIGHT)
-set width [expr {($cell_area + $macro_area) / $env(CORE_UTILIZATION) / $height}]
+set final_cell_area [expr {$cell_area * $env(CELL_GROWTH)}]
+set width [expr {($final_cell_area + $macro_area) / $env(CORE_UTILIZATION) / $height}]
 set width [expr {ceil($width / $site_width) * $site_width}]
 puts [format "outline %.3f x %.3f um, cells %.1f um2, macros %.1f um2" $width $height $cell_area $macro_area]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
