@@ -20,4 +20,6 @@ same name gives the cause and the fix where a run decided something.
    slice-c2 lcr_slice clock tree     -3.7      -3.9      3.2       not run  —     9,767      slice-clock-tree
    slice-g1 lcr_slice global route   -69.7     -454.9    -1.1      0        —     9,920      slice-global-route
    slice-r1 lcr_slice detailed route not timed not timed not timed 0        1,406 9,920      slice-global-route
+   slice-p3 lcr_slice placement      0.0       0.0       —         not run  —     8,643      slice-outline
+   top-p2   lcr_top   placement      0.0       0.0       —         not run  —     5,283      slice-outline
    ======== ========= ============== ========= ========= ========= ======== ===== ========== ==================
