@@ -171,6 +171,11 @@ package lcr_bench_pkg;
     int inject_now;
     bit scatter;
     bit junk_empty;
+    bit drop_done;
+
+    // planned finishes, one entry per step
+    int planned_done [$];
+    int planned_drop [$];
 
     function new(int slice, int loop_latency);
       index = slice;
@@ -184,10 +189,30 @@ package lcr_bench_pkg;
       inject_now = 0;
       scatter = 0;
       junk_empty = 0;
+      drop_done = 0;
       for (int i = 0; i < loop_latency; i++) begin
         line_status.push_back('0);
         line_record.push_back('0);
       end
+    endfunction
+
+    function void plan(int done, int drop);
+      planned_done.push_back(done);
+      planned_drop.push_back(drop);
+    endfunction
+
+    function bit planning();
+      return planned_done.size() > 0;
+    endfunction
+
+    function record_t finished(record_t record);
+      if (chance(hit_percent)) begin
+        record[31:0] = random_hit_id();
+        record[63:32] = random_word();
+      end else begin
+        record[31:0] = 32'hffff_ffff;
+      end
+      return record;
     endfunction
 
     // Take the packet that left the slice at this edge, and give the step
@@ -199,6 +224,8 @@ package lcr_bench_pkg;
       lane_record_t record;
       int done;
       int finishes;
+      int done_left;
+      int drop_left;
       int order [LANES];
 
       line_status.push_back(out_status);
@@ -211,21 +238,31 @@ package lcr_bench_pkg;
       for (int j = 0; j < LANES; j++) if (status[j] == STATUS_DONE) done++;
       finishes = done;
 
+      // take this step's planned finishes, which the finish limit does not cap
+      done_left = 0;
+      drop_left = 0;
+      if (planning()) begin
+        done_left = planned_done.pop_front();
+        drop_left = planned_drop.pop_front();
+      end
+
       for (int j = 0; j < LANES; j++) begin
         case (status[j])
           STATUS_ACTIVE: begin
-            if (finishes < finish_max && chance(finish_percent)) begin
+            if (done_left > 0) begin
+              done_left--;
+              status[j] = STATUS_DONE;
+              record[j] = finished(record[j]);
+            end else if (drop_left > 0) begin
+              drop_left--;
+              status[j] = STATUS_DROP;
+            end else if (finishes < finish_max && chance(finish_percent)) begin
               finishes++;
               if (chance(drop_percent)) begin
                 status[j] = STATUS_DROP;
               end else begin
                 status[j] = STATUS_DONE;
-                if (chance(hit_percent)) begin
-                  record[j][31:0] = random_hit_id();
-                  record[j][63:32] = random_word();
-                end else begin
-                  record[j][31:0] = 32'hffff_ffff;
-                end
+                record[j] = finished(record[j]);
               end
             end else begin
               record[j][103:96] = 128 + capture_edge % 128;
@@ -233,7 +270,7 @@ package lcr_bench_pkg;
               if (chance(10)) record[j][31:0] = random_hit_id();
             end
           end
-          STATUS_DONE: ;
+          STATUS_DONE: if (drop_done) status[j] = STATUS_DROP;
           default: begin
             if (inject_now > 0 || chance(inject_percent)) begin
               if (inject_now > 0) inject_now--;

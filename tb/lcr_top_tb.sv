@@ -24,6 +24,12 @@ module lcr_top_tb;
   localparam int HIT_RANDOM = 1;
   localparam int HIT_BURSTS = 2;
   localparam int HIT_NEVER = 3;
+  localparam int HIT_COUNTED = 4;
+
+  // The spine may take hit records from any slice for a while after a
+  // return word, even one with the slice's slot empty, so the queue room is
+  // followed from the pins only in steps at least this long after one.
+  localparam int QUIET_EDGES = 32;
 
   // kinds of word sent on the ring
   localparam byte WORD_IDLE = 0;
@@ -192,6 +198,7 @@ module lcr_top_tb;
   int hit_off_max = 40;
   int hit_burst_left = 0;
   bit hit_burst_on = 1'b1;
+  int hit_takes_left = 0;
 
   // issue port
   bit issue_pending = 0;
@@ -218,6 +225,15 @@ module lcr_top_tb;
   longint measure_active = 0;
   longint checked_packets = 0;
   int max_latency = 0;
+
+  // queue room followed from the pins, and the steps seen at each room
+  bit following_room = 0;
+  int room [SLICES];
+  bit room_known [SLICES];
+  int room_pending [SLICES][$];
+  longint last_take_edge [SLICES];
+  int room_mismatches = 0;
+  int room_steps [SLICES][RETIRE_MAX + 1][RETIRE_MAX + 2];
 
   function automatic bit main_in_reset(longint edge_number);
     return main_started && edge_number >= main_fall_edge + RESET_ASSERT_EDGE &&
@@ -287,6 +303,7 @@ module lcr_top_tb;
     case (hit_mode)
       HIT_ALWAYS: return 1'b1;
       HIT_RANDOM: return chance(hit_percent);
+      HIT_COUNTED: return hit_takes_left > 0;
       HIT_BURSTS: begin
         if (hit_burst_left == 0) begin
           hit_burst_on = !hit_burst_on;
@@ -391,6 +408,73 @@ module lcr_top_tb;
       end
     end
     if (measuring) measure_active += active;
+    if (following_room) follow_room(k, capture_edge, step_status[k][slot]);
+  endfunction
+
+  // Follow the queue room of a slice from the pins. A step that retires
+  // fewer than four of its DONE lanes shows its room exactly. While no return
+  // word is taken, the room changes only by the records retired, so the
+  // steps before and after that step are known too.
+  function automatic void follow_room(int k, longint capture_edge, lane_status_t step);
+    int done;
+    int freed;
+    int retire;
+    int entry;
+    int at;
+    bit counted;
+    bit pool_full;
+
+    // count the step's lanes
+    done = 0;
+    freed = 0;
+    for (int j = 0; j < LANES; j++) begin
+      if (step[j] == STATUS_DONE) done++;
+      if (step[j] == STATUS_DROP || step[j] == STATUS_EMPTY) freed++;
+    end
+    retire = slice[k].last_retire;
+    pool_full = slice[k].pool_ready_by(capture_edge - 1, REFILL_MAX + SPINE_ISSUE_HOLD) == REFILL_MAX + SPINE_ISSUE_HOLD;
+    entry = done + 256 * retire + ((freed > 0 && pool_full) ? 65536 : 0);
+    if (capture_edge <= last_take_edge[k] + QUIET_EDGES) begin
+      room_known[k] = 0;
+      room_pending[k].delete();
+      return;
+    end
+
+    // check a known room
+    counted = 0;
+    if (room_known[k]) begin
+      if (retire != min2(RETIRE_MAX, min2(done, room[k]))) begin
+        room_mismatches++;
+        note($sformatf("slice %0d step at edge %0d retired %0d of %0d DONE lanes with queue room taken as %0d",
+                       k, capture_edge, retire, done, room[k]));
+        room_known[k] = 0;
+      end else begin
+        count_room(k, room[k], entry);
+        counted = 1;
+      end
+    end
+
+    // anchor on a capped step and work back through the steps before it
+    if (retire < min2(RETIRE_MAX, done)) begin
+      at = retire;
+      if (!counted) count_room(k, at, entry);
+      for (int i = room_pending[k].size() - 1; i >= 0; i--) begin
+        at += room_pending[k][i] / 256 % 256;
+        count_room(k, at, room_pending[k][i]);
+      end
+      room_pending[k].delete();
+      room[k] = retire;
+      room_known[k] = 1;
+    end else if (!room_known[k]) begin
+      room_pending[k].push_back(entry);
+    end
+    room[k] -= retire;
+  endfunction
+
+  function automatic void count_room(int k, int at, int entry);
+    int done;
+    done = entry % 256;
+    if (done >= 1 && done <= RETIRE_MAX + 1 && at <= RETIRE_MAX && entry >= 65536) room_steps[k][at][done]++;
   endfunction
 
   task automatic clk_step();
@@ -457,6 +541,7 @@ module lcr_top_tb;
         record_t slot;
         int early;
         slot = data[RECORD_BITS*k +: RECORD_BITS];
+        last_take_edge[k] = clk_edge;
         if (slot === '0) continue;
         early = slice[k].hit_early.size();
         problem = slice[k].note_return(slot, clk_edge);
@@ -467,6 +552,7 @@ module lcr_top_tb;
         end
       end
     end
+    if (take_hit && hit_mode == HIT_COUNTED) hit_takes_left--;
     last_hit_valid = valid === 1'b1;
     last_hit_taken = take_hit;
     last_hit_data = data;
@@ -554,6 +640,7 @@ module lcr_top_tb;
   bit ring_started = 0;
   longint ring_checks_from = 64'h7fff_ffff_ffff_ffff;
   longint ring_fall_edge = -1000;
+  longint ring_fall_ps = -1000000;
   longint ring_rise_edge = -1000;
   bit ring_junk = 0;
   bit trace = 0;
@@ -696,6 +783,7 @@ module lcr_top_tb;
     if (trace) $display("[%0t] ring_rst_n %b before ring edge %0d, edge %0d", $realtime, ring_rst_n, ring_edge, clk_edge);
     if (!ring_rst_n_target) begin
       ring_fall_edge = ring_edge;
+      ring_fall_ps = now_ps();
       if (!ring_started) ring_checks_from = ring_edge + RESET_ASSERT_EDGE + 1;
       ring_started = 1;
 
@@ -1078,6 +1166,7 @@ module lcr_top_tb;
     if (survivors == 0) fail("no DONE lane left a slice while the queues were full");
     note($sformatf("%0d DONE lanes left the slices as survivors", survivors));
     check_registers("queues full", 1, 6);
+    sweep_queue_room();
 
     note("hit_ready in bursts");
     hit_on_max = 30;
@@ -1086,6 +1175,159 @@ module lcr_top_tb;
     wait_edges(3000);
     drain(8000);
     check_registers("after drain", 0, 7);
+  endtask
+
+  task automatic take_words(int count);
+    hit_takes_left = count;
+    while (hit_takes_left > 0 && !finished) @(clk_tick);
+  endtask
+
+  // Count the DONE lanes that circle through each slice, over one trip
+  // round the traversal loop.
+  task automatic count_circling(output int circling [SLICES]);
+    for (int k = 0; k < SLICES; k++) circling[k] = 0;
+    repeat (STEP_LATENCY + LOOP_LATENCY) begin
+      if (finished) break;
+      @(clk_tick);
+      for (int k = 0; k < SLICES; k++)
+        for (int j = 0; j < LANES; j++)
+          if (trav_out_status[k][j] == STATUS_DONE) circling[k]++;
+    end
+  endtask
+
+  task automatic settle(output int circling [SLICES]);
+    wait_edges(STEP_LATENCY + LOOP_LATENCY + 2);
+    count_circling(circling);
+  endtask
+
+  task automatic wait_plans();
+    while (!finished && (loop[0].planning() || loop[1].planning() || loop[2].planning() || loop[3].planning()))
+      @(clk_tick);
+  endtask
+
+  // Bring every queue to a known room of 0 with no DONE lane in the loops.
+  // DONE lanes that circle are dropped, which leaves the queues as they are.
+  // A slice whose room is not known gets steps of five DONE lanes until one
+  // of them is capped, and a known room is filled by steps that retire all
+  // of their DONE lanes.
+  task automatic fill_queues();
+    int circling [SLICES];
+    int left;
+    int done;
+    bit full;
+    for (int attempt = 0; attempt < 16 && !finished; attempt++) begin
+      settle(circling);
+      if (circling[0] + circling[1] + circling[2] + circling[3] > 0) begin
+        for (int k = 0; k < SLICES; k++) loop[k].drop_done = 1;
+        wait_edges(STEP_LATENCY + LOOP_LATENCY);
+        for (int k = 0; k < SLICES; k++) loop[k].drop_done = 0;
+        continue;
+      end
+      full = 1;
+      for (int k = 0; k < SLICES; k++) if (!room_known[k] || room[k] != 0) full = 0;
+      if (full) return;
+      for (int k = 0; k < SLICES; k++) begin
+        if (!room_known[k]) begin
+          repeat (4) loop[k].plan(RETIRE_MAX + 1, 0);
+          continue;
+        end
+        left = max2(0, room[k]);
+        while (left > 0) begin
+          done = 1 + $urandom % min2(RETIRE_MAX, left);
+          loop[k].plan(done, $urandom % 3);
+          left -= done;
+        end
+      end
+      wait_plans();
+    end
+    fail("bench: queues not brought to a known full state in sixteen attempts");
+  endtask
+
+  // One round: open every queue by some records, then give each slice a step
+  // with the chosen DONE lanes, DROP lanes and a full pool, followed by a
+  // step of five DONE lanes that shows the room.
+  task automatic room_round(int opened, int done [SLICES]);
+    fill_queues();
+    take_words(opened);
+    wait_edges(QUIET_EDGES + 2);
+    for (int k = 0; k < SLICES; k++) begin
+      loop[k].plan(done[k], 1 + $urandom % 3);
+      loop[k].plan(RETIRE_MAX + 1, $urandom % 2);
+    end
+    wait_plans();
+    wait_edges(STEP_LATENCY + 2);
+  endtask
+
+  // Drive every slice's queue to each room from 0 to 4 with steps of 1 to 5
+  // DONE lanes. Rows past the retired records then hold hit records not yet
+  // taken, which the drain checks.
+  task automatic sweep_queue_room();
+    int done [SLICES];
+    int pairs;
+    int missing_slice;
+    int missing_room;
+    note("queue room sweep: queues and pools full, no random finishes");
+    set_issue(100, 100, '1);
+    set_loops(0, LANES, 0, 0, 1, 1);
+    hit_takes_left = 0;
+    set_hits(HIT_COUNTED, 0);
+    for (int k = 0; k < SLICES; k++) begin
+      room_known[k] = 0;
+      room_pending[k].delete();
+      last_take_edge[k] = clk_edge;
+    end
+    following_room = 1;
+    while (!finished && (slice[0].pool_occupancy() < 64 || slice[1].pool_occupancy() < 64 ||
+                         slice[2].pool_occupancy() < 64 || slice[3].pool_occupancy() < 64)) @(clk_tick);
+
+    // every room with every count in turn
+    for (int round = 0; round < (RETIRE_MAX + 1) * (RETIRE_MAX + 1) && !finished; round++) begin
+      for (int k = 0; k < SLICES; k++) done[k] = 1 + (round + k) % (RETIRE_MAX + 1);
+      room_round(round / (RETIRE_MAX + 1), done);
+      if (round % (RETIRE_MAX + 1) == RETIRE_MAX)
+        note($sformatf("queue room sweep: %0d records opened in five rounds", round / (RETIRE_MAX + 1)));
+    end
+
+    // repeat the pairs that the spine's timing made miss
+    for (int extra = 0; extra < 40 && !finished; extra++) begin
+      missing_slice = -1;
+      for (int k = SLICES - 1; k >= 0; k--)
+        for (int r = RETIRE_MAX; r >= 0; r--)
+          for (int d = 1; d <= RETIRE_MAX + 1; d++)
+            if (room_steps[k][r][d] == 0) begin
+              missing_slice = k;
+              missing_room = r;
+            end
+      if (missing_slice < 0) break;
+      for (int k = 0; k < SLICES; k++) begin
+        done[k] = 1 + $urandom % (RETIRE_MAX + 1);
+        for (int d = RETIRE_MAX + 1; d >= 1; d--) if (room_steps[k][missing_room][d] == 0) done[k] = d;
+      end
+      room_round(missing_room, done);
+    end
+    fill_queues();
+    following_room = 0;
+
+    // Open the full queues one to four records at a time while DONE lanes
+    // keep coming, so that retires meet every phase of the queue's reads.
+    note("queue room sweep: return words in short runs against DONE lanes in every step");
+    set_loops(3, RETIRE_MAX + 1, 30, 0, 1, 1);
+    for (int run = 0; run < 300 && !finished; run++) begin
+      take_words(1 + $urandom % RETIRE_MAX);
+      wait_edges(1 + $urandom % 12);
+    end
+
+    // every room with every count of DONE lanes, in every slice
+    pairs = 0;
+    for (int k = 0; k < SLICES; k++)
+      for (int r = 0; r <= RETIRE_MAX; r++)
+        for (int d = 1; d <= RETIRE_MAX + 1; d++) begin
+          if (room_steps[k][r][d] > 0) pairs++;
+          else fail($sformatf("bench: slice %0d had no step with queue room %0d, %0d DONE lanes, a freed lane and a full pool",
+                              k, r, d));
+        end
+    note($sformatf("queue room sweep: %0d of %0d pairs of room and DONE lanes reached, %0d steps retired against the room followed",
+                   pairs, SLICES * (RETIRE_MAX + 1) * (RETIRE_MAX + 1), room_mismatches));
   endtask
 
   task automatic count_done_survivors(longint edges, output longint survivors);
@@ -1332,9 +1574,14 @@ module lcr_top_tb;
 
     // A write cut by ring_rst_n is known to be dropped when its header was
     // cleared before the station, and known to be done when it had time to
-    // complete before the reset.
+    // complete before the reset. The write's request cannot leave the
+    // station before the station register takes the data word, at ring edge
+    // arrival + 2 as numbered here, and the clk side stops taking requests
+    // within three clk cycles of the fall. A fall four clk cycles before that
+    // edge therefore drops the write too.
     if (kind == RESET_RING && op == OP_WRITE && access.lost) begin
       if (arrival >= ring_fall_edge + RESET_ASSERT_EDGE) slice[target].control_cancel();
+      else if (ring_fall_ps + 4 * clk_period_ps <= ring_edge_ps(arrival + 2)) slice[target].control_cancel();
       else if (arrival + RING_ACCESS_CYCLES <= ring_fall_edge) slice[target].control_settle(new_value);
     end
 
