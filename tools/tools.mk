@@ -17,3 +17,4 @@ PNR_HOOK_FILES := $(wildcard $(PNR_HOOKS)/*.tcl)
 # equivalence check targets
 include tools/eqcheck.mk
 include tools/sim.mk
+include tools/scan.mk
