@@ -68,7 +68,8 @@ named by their plusargs, as in the testbench's run list.
        row.
      - medium
      - The wrappers hold the macro enables low while ``scan_en`` is high.
-     - Scan shift simulation, not yet written
+     - ``make scan-sim``: every chain of both placed levels shifts at
+       100 MHz with the macro model's same-row error armed
    * - R8
      - Lane gating of R_in puts decode on the 293 ps traversal input path.
      - medium

@@ -43,6 +43,9 @@ step xcheck make xcheck xcheck-bad THREADS="$threads"
 # Flow at full size, as far as it goes
 step flow make place THREADS="$threads"
 
+# Scan shift through every chain of each placed level, and the bad case
+step scan make scan-sim scan-sim-bad THREADS="$threads"
+
 # Constraints and taps on each placed level
 for level in lcr_slice lcr_top; do
     step "early_$level" signoff run "signoff/$level.toml" \
