@@ -59,6 +59,31 @@ set_input_delay {*}$ring_outside -max 4000 [get_ports {ring_in[*]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out[*]}]
 set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_out[*]}]
 
+# scan ports, chain 16 of each slice and chain 72 on ring_clk
+set ring_chains {16 33 50 67 72}
+set scan_in_clk {}
+set scan_in_ring {}
+set scan_out_clk {}
+set scan_out_ring {}
+for {set chain 0} {$chain < 73} {incr chain} {
+  if {$chain in $ring_chains} {
+    lappend scan_in_ring "scan_in\[$chain\]"
+    lappend scan_out_ring "scan_out\[$chain\]"
+  } else {
+    lappend scan_in_clk "scan_in\[$chain\]"
+    lappend scan_out_clk "scan_out\[$chain\]"
+  }
+}
+# Give the scan ports the shift mode's budget, so that each has a clock. They are cut below.
+set_input_delay {*}$clk_outside -max 4000 [get_ports $scan_in_clk]
+set_input_delay {*}$clk_outside -min 0 [get_ports $scan_in_clk]
+set_input_delay {*}$ring_outside -max 4000 [get_ports $scan_in_ring]
+set_input_delay {*}$ring_outside -min 0 [get_ports $scan_in_ring]
+set_output_delay {*}$clk_outside -max 4000 [get_ports $scan_out_clk]
+set_output_delay {*}$clk_outside -min 0 [get_ports $scan_out_clk]
+set_output_delay {*}$ring_outside -max 4000 [get_ports $scan_out_ring]
+set_output_delay {*}$ring_outside -min 0 [get_ports $scan_out_ring]
+
 # Cut the scan ports in this mode. scan_en is held low, so no flop takes scan_in and scan_out carries no data. The shift mode times both.
 set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]

@@ -29,3 +29,10 @@ sdc = ["constraints/lcr_top_shift.sdc"]
 name = "lcr_slice"
 lef = "build/lcr_top/slice_views/lcr_slice.lef"
 lib = { slow = "build/lcr_top/slice_views/lcr_slice_slow.lib", typical = "build/lcr_top/slice_views/lcr_slice_typical.lib", fast = "build/lcr_top/slice_views/lcr_slice_fast.lib" }
+
+# scan ports in func carry the shift budget and are cut by false paths
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
