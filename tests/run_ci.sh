@@ -31,10 +31,10 @@ step() {
 # Locked limits
 step lock signoff lock
 
-# Testbench, design description and mutants at each level
+# Testbench, design description, coverage and mutants at each level
 for level in lcr_slice lcr_top; do
     step "function_$level" signoff run "signoff/$level.toml" \
-        --only lock,design,bench,mutants -j "$threads" --out "build/signoff/ci_function_$level"
+        --only lock,design,bench,coverage,mutants -j "$threads" --out "build/signoff/ci_function_$level"
 done
 
 # Four-state run: no control output unknown after reset, and the bad case
