@@ -250,7 +250,10 @@ module lcr_top_tb;
             edge_number <= main_rise_edge + RESET_RELEASE_EDGE - 1 + STEP_LATENCY);
   endfunction
 
-  // The station's view of rst_n when a header reaches it.
+  // The station's view of rst_n when a header reaches it. The station takes
+  // the header one edge after arrival as numbered here, while main_rise_q1 is
+  // already the first edge after the rise, so the view is asserted up to
+  // arrival q1 + 1 (station edge 3 after the rise) and released from q1 + 3.
   function automatic int main_view(longint arrival_edge, longint arrival_ps);
     bit asserted;
     bit unsure;
@@ -259,9 +262,9 @@ module lcr_top_tb;
     for (int i = 0; i < main_fall_ps.size(); i++) begin
       if (arrival_ps < main_fall_ps[i]) continue;
       if (arrival_ps < main_fall_ps[i] + (RING_VIEW_CYCLES + 1) * RING_PERIOD_PS) unsure = 1;
-      else if (main_rise_ps[i] < 0 || arrival_edge <= main_rise_q1[i] + RING_VIEW_CYCLES - 2) asserted = 1;
-      else if (arrival_edge == main_rise_q1[i] + RING_VIEW_CYCLES - 1) unsure = 1;
-      else if (main_rise_unsure[i] && arrival_edge == main_rise_q1[i] + RING_VIEW_CYCLES) unsure = 1;
+      else if (main_rise_ps[i] < 0 || arrival_edge <= main_rise_q1[i] + RING_VIEW_CYCLES - 3) asserted = 1;
+      else if (arrival_edge == main_rise_q1[i] + RING_VIEW_CYCLES - 2) unsure = 1;
+      else if (main_rise_unsure[i] && arrival_edge == main_rise_q1[i] + RING_VIEW_CYCLES - 1) unsure = 1;
     end
     if (asserted) return VIEW_ASSERTED;
     if (unsure) return VIEW_UNSURE;
@@ -1002,7 +1005,7 @@ module lcr_top_tb;
     longint ready;
     ready = ring_rise_edge + RESET_RELEASE_EDGE;
     if (main_rise_q1.size() > 0 && main_rise_ps[main_rise_q1.size() - 1] >= 0)
-      ready = lmax(ready, main_rise_q1[main_rise_q1.size() - 1] + RING_VIEW_CYCLES +
+      ready = lmax(ready, main_rise_q1[main_rise_q1.size() - 1] + RING_VIEW_CYCLES - 1 +
                          (main_rise_unsure[main_rise_q1.size() - 1] ? 1 : 0));
     return ready;
   endfunction
@@ -1607,6 +1610,75 @@ module lcr_top_tb;
     end
   endtask
 
+  // A read of control whose header the station takes at ring edge
+  // edge_after of the release of rst_n, edge 1 being the first rising edge
+  // after the rise and edge 0 the last one before it. The view of rst_n lasts
+  // until edge 4, so the read must be busy up to edge 3 and taken from edge 5.
+  task automatic release_trial(int target, int edge_after, output bit busy);
+    ring_command read;
+    ring_command fetch;
+    longint last_before;
+    longint station_edge;
+    longint seen_after;
+
+    wait_resets_done();
+    while ((!station[target].idle(now_ps()) || tx_word.size() > 0) && !finished) @(ring_tick);
+    rst_n_target = 1'b0;
+    while (rst_n !== 1'b0 && !finished) @(clk_tick);
+
+    // Raise rst_n at the first clk fall after a ring_clk fall, half a ring
+    // cycle from either rising edge, so that the edge count is exact.
+    last_before = ring_edge + 8;
+    read = new_command(target, OP_READ, REG_CONTROL, random_ring_word());
+    fork
+      begin
+        while (ring_edge < last_before && !finished) @(ring_tick);
+        rst_n_target = 1'b1;
+        while (rst_n !== 1'b1 && !finished) @(clk_tick);
+      end
+      ring_send_at(read, last_before + edge_after - 1 - station_position(target));
+    join
+    ring_wait(read);
+    busy = read.flags[2];
+    if (finished) return;
+
+    // check the edge reached and the answer
+    station_edge = read.header_edge + 1 + station_position(target);
+    seen_after = station_edge - main_rise_q1[$] + 1;
+    if (read.lost) begin
+      fail($sformatf("slice %0d read at ring edge %0d after the rise of rst_n was lost", target, edge_after));
+    end else if (seen_after != edge_after || main_rise_unsure[$]) begin
+      fail($sformatf("slice %0d read reached its station at ring edge %0d after the rise of rst_n, not %0d",
+                     target, seen_after, edge_after));
+    end else if (edge_after <= RING_VIEW_CYCLES - 1 && !read.flags[2]) begin
+      fail($sformatf("slice %0d read taken at ring edge %0d after the rise of rst_n (%s)",
+                     target, edge_after, flag_text(read.flags)));
+    end else if (edge_after >= RING_VIEW_CYCLES + 1 && read.flags[2]) begin
+      fail($sformatf("slice %0d read busy at ring edge %0d after the rise of rst_n (%s)",
+                     target, edge_after, flag_text(read.flags)));
+    end
+
+    // fetch what a taken read found
+    if (!read.flags[2]) begin
+      fetch = new_command(target, OP_FETCH, 0, random_ring_word());
+      ring_send_at(fetch, read.header_edge + RING_ACCESS_CYCLES);
+      ring_wait(fetch);
+    end
+  endtask
+
+  task automatic sweep_main_release();
+    string answers [SLICES];
+    bit busy;
+    note("reads reaching each station at ring edges 0 to 6 after rst_n rises");
+    for (int edge_after = 0; edge_after <= 6; edge_after++) begin
+      for (int k = 0; k < SLICES; k++) begin
+        release_trial(k, edge_after, busy);
+        answers[k] = {answers[k], busy ? " busy" : " taken"};
+      end
+    end
+    for (int k = 0; k < SLICES; k++) note($sformatf("slice %0d at ring edges 0 to 6:%s", k, answers[k]));
+  endtask
+
   task automatic run_reset_sweep(int kind);
     int offsets;
     int repeats;
@@ -1634,6 +1706,7 @@ module lcr_top_tb;
       if (offset % 12 == 11 || offset == offsets - 1) note($sformatf("%0d trials done", trials));
     end
     if (kind == RESET_MAIN && ring_answers(2) == 0) fail("no access was surely cut off by rst_n in the sweep");
+    if (kind == RESET_MAIN) sweep_main_release();
     drain(4000);
     check_registers("after drain", 0, 7);
   endtask
@@ -1701,7 +1774,7 @@ module lcr_top_tb;
     ring_start_ps = $urandom % RING_PERIOD_PS;
     case (test_name)
       "workload": watchdog_edges = 20000;
-      "reset_sweep_main": watchdog_edges = 90000;
+      "reset_sweep_main": watchdog_edges = 110000;
       "reset_sweep_ring", "reset_sweep_both": watchdog_edges = 70000;
       default: watchdog_edges = 40000;
     endcase
