@@ -348,9 +348,10 @@ own synchronizer.
 - Both together: both sides are cleared, and ``control`` returns to its reset
   value.
 
-Commands that reach a station while its view of ``rst_n`` is asserted, which
-lasts until the fourth rising ``ring_clk`` edge after ``rst_n`` rises, are
-answered busy.
+Commands that reach a station while its view of ``rst_n`` is asserted are
+answered busy. The view is asserted from the third rising ``ring_clk`` edge
+after ``rst_n`` falls at the latest, and it lasts until the fourth rising
+``ring_clk`` edge after ``rst_n`` rises.
 
 Test
 ----
