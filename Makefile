@@ -65,8 +65,9 @@ $(1)_MACRO_FAST_LIBS ?= $$($(1)_MACRO_LIBS)
 $(1)_LATE_ENV = $$($(1)_ENV) $(CORNER_ENV) \
   MACRO_FAST_LIBS='$$($(1)_MACRO_FAST_LIBS)' \
   $$(foreach setting,$$($(1)_LATE_SETTINGS),'$$(setting)')
-$(1)_REPORT_SCRIPTS := flow/common/corners.tcl flow/common/clock_report.tcl flow/common/cell_report.tcl $(PNR_HOOK_FILES)
-$(1)_CTS_SCRIPTS := $$($(1)_REPORT_SCRIPTS) flow/common/cts.tcl flow/common/macro_clocks.tcl $$(wildcard flow/$(1)/cts.tcl)
+$(1)_REPORT_SCRIPTS := flow/common/corners.tcl flow/common/clock_report.tcl flow/common/cell_report.tcl flow/common/port_buffers.tcl $(PNR_HOOK_FILES)
+$(1)_CTS_SCRIPTS := $$($(1)_REPORT_SCRIPTS) flow/common/cts.tcl flow/common/macro_clocks.tcl \
+  flow/common/scan_order.tcl $$(wildcard flow/$(1)/cts.tcl)
 $(1)_GRT_SCRIPTS := $$($(1)_REPORT_SCRIPTS) flow/common/global_route.tcl $$(wildcard flow/$(1)/route.tcl)
 $(1)_ROUTE_SCRIPTS := $$($(1)_REPORT_SCRIPTS) flow/common/route.tcl $$(wildcard flow/$(1)/route.tcl)
 $(1)_ECO_SCRIPTS := $$($(1)_REPORT_SCRIPTS) flow/common/eco.tcl $$(wildcard flow/$(1)/route.tcl)

@@ -22,4 +22,14 @@ same name gives the cause and the fix where a run decided something.
    slice-r1 lcr_slice detailed route not timed not timed not timed 0        1,406 9,920      slice-global-route
    slice-p3 lcr_slice placement      0.0       0.0       —         not run  —     8,643      slice-outline
    top-p2   lcr_top   placement      0.0       0.0       —         not run  —     5,283      slice-outline
+   slice-c3 lcr_slice clock tree     +28.9     0.0       +5.8      not run  —     9,591      slice-hold
+   slice-g2 lcr_slice global route   +23.3     0.0       +1.9      0        —     9,695      slice-hold
+   slice-r2 lcr_slice detailed route +16.1     0.0       -5.2      0        4     9,695      slice-route
+   slice-e1 lcr_slice routed repair  +13.0     0.0       +6.0      0        4     9,811      slice-route
+   slice-f1 lcr_slice final          +36.3     0.0       -18.6     0        4     9,811      slice-route
+   slice-e2 lcr_slice routed repair  +26.8     0.0       +1.3      0        4     9,798      slice-route
+   slice-f2 lcr_slice final          +34.9     0.0       -28.3     0        4     9,798      slice-route
+   top-c1   lcr_top   clock tree     +11.0     0.0       +4.4      not run  —     4,797      top-clock-tree
+   top-g1   lcr_top   global route   +2.5      -56.4     +1.8      0        —     5,668      top-clock-tree
+   top-r1   lcr_top   detailed route not run   not run   not run   0        —     5,668      top-clock-tree
    ======== ========= ============== ========= ========= ========= ======== ===== ========== ==================

@@ -32,6 +32,12 @@ if {[info exists env(MACRO_CLOCK_PINS)]} {
     puts "macro clock pins off the tree: [llength $macro_clock_pins]"
 }
 
+# Level additions ahead of the tree
+set level_script $env(FLOW_DIR)/$env(LEVEL)/cts.tcl
+if {[file exists $level_script]} {
+    source $level_script
+}
+
 # Build the trees
 set cts_options [list -root_buf $env(CTS_ROOT_BUFFER) -buf_list [split $env(CTS_BUFFERS) ,] \
     -sink_clustering_size $env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $env(CTS_CLUSTER_DIAMETER)]
@@ -53,17 +59,30 @@ write_db $build_dir/4_1_tree.odb
 set ::clock_tree_built 1
 read_sdc $env(SDC)
 estimate_parasitics -placement
+
+# Order the scan chains by clock arrival
+if {[info exists env(SCAN_ORDER_WINDOW)]} {
+    source $env(FLOW_DIR)/common/scan_order.tcl
+    estimate_parasitics -placement
+}
 report_clock_latency -digits 1
 
 # Repair setup, then hold at both corners
 repair_design
 repair_timing -setup -skip_pin_swap
 
+# Keep hold cells off the port buffers
+# A port buffer sized to a hold cell cost a traversal input its setup at SS.
+source $env(FLOW_DIR)/common/port_buffers.tcl
+set port_cells [port_buffers]
+set_dont_touch $port_cells
+
 # Free the delay cells for hold repair
 # The kit's small cells are barred to ease routing, which also bars its
 # hold buffers (HB*xp67). One of them replaces two or three plain buffers.
 unset_dont_use [split $env(HOLD_CELLS) ,]
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+unset_dont_touch $port_cells
 detailed_placement
 check_placement -verbose
 global_connect

@@ -17,26 +17,37 @@ set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) \
 
 # Time on extracted wires
 extract_parasitics -ext_model_file $env(RC_RULES)
+
+# Find the register mean again on the extracted wires
+read_sdc $env(SDC)
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 puts [format "routed slack: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 
 # Repair only what fails
 if {$setup_slack < 0 || $hold_slack < 0} {
+    source $env(FLOW_DIR)/common/port_buffers.tcl
+    set port_cells [port_buffers]
+    set_dont_touch $port_cells
+    unset_dont_use [split $env(HOLD_CELLS) ,]
     remove_fillers
-    global_route -start_incremental
-    if {$setup_slack < 0} {
-        repair_timing -setup -skip_pin_swap
+    if {[file exists $env(PNR_HOOKS)/eco.tcl]} {
+        source $env(PNR_HOOKS)/eco.tcl
+    } else {
+        global_route -start_incremental
+        if {$setup_slack < 0} {
+            repair_timing -setup -skip_pin_swap
+        }
+        if {$hold_slack < 0} {
+            repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+        }
+        detailed_placement
+        global_connect
+        global_route -end_incremental
+        detailed_route -output_drc $build_dir/5_eco_drc.rpt -bottom_routing_layer $env(MIN_ROUTING_LAYER) \
+            -top_routing_layer $env(MAX_ROUTING_LAYER) -droute_end_iter 64 -verbose 1
     }
-    if {$hold_slack < 0} {
-        unset_dont_use [split $env(HOLD_CELLS) ,]
-        repair_timing -hold -hold_margin $env(HOLD_MARGIN)
-    }
-    detailed_placement
-    global_connect
-    global_route -end_incremental
-    detailed_route -output_drc $build_dir/5_eco_drc.rpt -bottom_routing_layer $env(MIN_ROUTING_LAYER) \
-        -top_routing_layer $env(MAX_ROUTING_LAYER) -droute_end_iter 64 -verbose 1
+    unset_dont_touch $port_cells
     filler_placement [split $env(FILL_CELLS) ,]
     global_connect
     extract_parasitics -ext_model_file $env(RC_RULES)

@@ -17,6 +17,9 @@ if {[file exists $level_script]} {
 # The kit has one set of extraction rules, so both corners read the same
 # parasitics.
 extract_parasitics -ext_model_file $env(RC_RULES)
+
+# Find the register mean again on the extracted wires
+read_sdc $env(SDC)
 write_spef $build_dir/6_final.spef
 
 # Report at both corners

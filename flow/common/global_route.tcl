@@ -19,14 +19,25 @@ set_global_routing_layer_adjustment $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAY
 # Route on the gcell grid
 global_route -congestion_report_file $build_dir/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
+
+# Find the register mean again on the routed wires
+# The constraints were read before any wire was known, which put the port
+# budgets' reference register about 17 ps off the mean at SS.
+read_sdc $env(SDC)
 report_checks -path_delay max -corner slow -format slack_only
 report_checks -path_delay min -corner fast -format slack_only
 
 # Repair on the routed wires
 repair_design
 repair_timing -setup -skip_pin_swap
+
+# Keep hold cells off the port buffers
+source $env(FLOW_DIR)/common/port_buffers.tcl
+set port_cells [port_buffers]
+set_dont_touch $port_cells
 unset_dont_use [split $env(HOLD_CELLS) ,]
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+unset_dont_touch $port_cells
 detailed_placement
 check_placement -verbose
 global_connect

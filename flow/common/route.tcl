@@ -21,8 +21,12 @@ set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) \
 check_antennas
 
 # Route in detail
-detailed_route -output_drc $build_dir/5_route_drc.rpt -bottom_routing_layer $env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $env(MAX_ROUTING_LAYER) -droute_end_iter 64 -verbose 1
+set route_options [list -output_drc $build_dir/5_route_drc.rpt -bottom_routing_layer $env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $env(MAX_ROUTING_LAYER) -droute_end_iter 64 -verbose 1]
+if {[file exists $env(PNR_HOOKS)/route.tcl]} {
+    source $env(PNR_HOOKS)/route.tcl
+}
+detailed_route {*}$route_options
 
 # Fill the rows
 filler_placement [split $env(FILL_CELLS) ,]

@@ -3,9 +3,9 @@
 LEVELS += lcr_top
 
 # slice views for the top
-# The slice's latest database gives the views. Point lcr_slice_ABSTRACT_DB
-# at a later stage's database as the slice flow grows.
-lcr_slice_ABSTRACT_DB ?= $(BUILD)/lcr_slice/3_place.odb
+# The views come from the final slice database, so that they carry the
+# routed clock latency that the top's tree is balanced to.
+lcr_slice_ABSTRACT_DB ?= $(BUILD)/lcr_slice/6_final.odb
 SLICE_VIEWS := $(BUILD)/lcr_top/slice_views
 SLICE_VIEW_SDC := constraints/lcr_slice_func.sdc
 SLICE_MACROS := $(foreach macro,$(lcr_slice_MACROS),$(LEF_DIR)/$(macro).lef)
@@ -80,7 +80,8 @@ lcr_top_LATE_SETTINGS := \
   HOLD_MARGIN=3 \
   HOLD_CELLS=HB1xp67_ASAP7_75t_L,HB2xp67_ASAP7_75t_L,HB3xp67_ASAP7_75t_L,HB4xp67_ASAP7_75t_L \
   HOLD_BUFFER_NAMES=hold* \
-  ROUTING_ADJUSTMENT=0.25
+  ROUTING_ADJUSTMENT=0.25 \
+  ROUTE_OFF_TRACK=1
 
 # The top needs the slice views before synthesis and the floorplan
 $(BUILD)/lcr_top/1_synth.stamp: $(SLICE_VIEWS)/lcr_slice_slow.lib
