@@ -5,6 +5,10 @@ set -u
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
+
+# Take the top's slice views from the placed slice, because CI runs the
+# flow through placement at every level.
+export lcr_slice_ABSTRACT_DB=build/lcr_slice/3_place.odb
 log_dir=build/ci
 mkdir -p "$log_dir"
 passed=0
