@@ -294,4 +294,9 @@ Size
    ============= ============= ==================================================================
 
 The first estimate at 16 lanes is about 10,300 um2 of cells and 4,120 um2 of
-macros per slice, which gives 103 x 250 um at 56% utilization.
+macros per slice, which gives 103 x 250 um at 56% utilization. Synthesis
+gives about 7,000 um2 of cells, and scan, port buffers, the clock tree and
+hold repair add 43% (run slice-g1). The utilization target is therefore
+applied to the routed slice's cells, so the floorplan scales the
+synthesized area by 1.43. That gives a slice of 101.0 x 250.0 um and a die
+of 252.0 x 532.2 um, 2.11 times as tall as wide (run slice-p3).
