@@ -1,10 +1,10 @@
 Slice detailed route and final views
 ====================================
 
-Runs slice-r2 to slice-f2 routed the global route of slice-g2 in detail,
+Runs slice-r2 to slice-f3 routed the global route of slice-g2 in detail,
 repaired the routed design and wrote the final database, netlist,
 parasitics, GDS and picture. The slice's layout view and its three timing
-views for the top were made from slice-f2.
+views for the top were made from slice-f3.
 
 Cause
 -----
@@ -61,6 +61,8 @@ Results
    slice-f1  final          +36.3    0.0      -18.6    -21.9     4    9,811 um2  12,695, 845 um2, 8.6% 0
    slice-e2  routed repair  +26.8    0.0      +1.3     not run   4    9,798 um2  12,425, 833 um2, 8.5% 0
    slice-f2  final          +34.9    0.0      -28.3    -41.1     4    9,798 um2  12,425, 833 um2, 8.5% 0
+   slice-e3  routed repair  +26.8    0.0      +1.3     not run   4    9,800 um2  12,445, 835 um2, 8.5% 0
+   slice-f3  final          +34.9    0.0      -28.3    -41.1     4    9,800 um2  12,445, 835 um2, 8.5% 0
    ========= ============== ======== ======== ======== ========= ==== ========== ===================== ====
 
 slice-r2 is timed on global-route estimates, the others on extracted
@@ -71,7 +73,7 @@ The global route slice-g2 was run again with the obstruction in place
 On extracted wires the clock tree is much faster than the estimates said,
 and its balance differs:
 
-.. table:: Clock arrival of slice-f2 at the register mean
+.. table:: Clock arrival of slice-f3 at the register mean
 
    ====== ============= ====== =============== ===============
    Corner Insertion     Spread 128x64 macros   64x64 macros
@@ -99,8 +101,12 @@ database in the final stage reads -28.3 ps at FF and -41.1 ps at SS. About
 ports in the pool, and some macro write inputs). The worst is
 ``issue_in_record[10]`` into ``u_pool.issue_record[10]``, which has no hold
 cell and whose register is clocked 11 ps after the mean at FF. The repair
-extracts most nets quickly and only about 3,200 exactly, which is the
-likeliest cause of the difference. The macros sit up to 35 ps before the
+extracts most nets quickly and only about 3,200 exactly. slice-e3 made it
+extract every net exactly: it found 425 endpoints, added 1,743 hold
+buffers and again read +1.3 ps, and slice-f3 read the same -28.3 ps and
+-41.1 ps as slice-f2, so the quick extraction is not the cause. The repair's
+first reading (-41.1 ps) equals the final one, so the two sessions agree
+before the repair and part only after it. The macros sit up to 35 ps before the
 register mean at SS, outside the rule of at most 20 ps.
 
 Not checked

@@ -29,7 +29,11 @@ same name gives the cause and the fix where a run decided something.
    slice-f1 lcr_slice final          +36.3     0.0       -18.6     0        4     9,811      slice-route
    slice-e2 lcr_slice routed repair  +26.8     0.0       +1.3      0        4     9,798      slice-route
    slice-f2 lcr_slice final          +34.9     0.0       -28.3     0        4     9,798      slice-route
-   top-c1   lcr_top   clock tree     +11.0     0.0       +4.4      not run  —     4,797      top-clock-tree
-   top-g1   lcr_top   global route   +2.5      -56.4     +1.8      0        —     5,668      top-clock-tree
-   top-r1   lcr_top   detailed route not run   not run   not run   0        —     5,668      top-clock-tree
+   slice-e3 lcr_slice routed repair  +26.8     0.0       +1.3      0        4     9,800      slice-route
+   slice-f3 lcr_slice final          +34.9     0.0       -28.3     0        4     9,800      slice-route
+   top-c1   lcr_top   clock tree     +13.1     0.0       +6.8      not run  —     4,773      top-clock-tree
+   top-g1   lcr_top   global route   -4.0      -168.8    +3.8      0        —     5,624      top-clock-tree
+   top-r1   lcr_top   detailed route not run   not run   not run   0        —     5,624      top-clock-tree
+   top-c2   lcr_top   clock tree     -20.4     -57,646   +4.7      not run  —     5,604      top-clock-tree
+   top-g2   lcr_top   global route   -33.0     -148,289  +4.2      0        —     6,830      top-clock-tree
    ======== ========= ============== ========= ========= ========= ======== ===== ========== ==================

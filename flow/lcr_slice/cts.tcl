@@ -42,9 +42,9 @@ while {[llength $queue]} {
 }
 
 # Pull them together around their centre
-# Placement strings the counters along 50 um of the channel edge, so that the
-# first flop of the retire count drove 23 fF and the count's leaves lay on
-# branches 43 ps apart. Drawn to a quarter of that height they share leaves.
+# Spread out by placement, the retire count once drove 23 fF from its first
+# flop and sat on leaves 43 ps apart. Drawn to a quarter of their height and
+# half their width, the counters share few leaves.
 set x_sum 0
 set y_sum 0
 foreach inst $registers {
