@@ -59,10 +59,12 @@ $(1)_ENV = $(KIT_ENV) \
   MACRO_LEFS='$$($(1)_MACRO_LEFS)' \
   MACRO_LIBS='$$($(1)_MACRO_LIBS)' \
   $$(foreach setting,$$($(1)_SETTINGS),'$$(setting)')
-$(1)_FLOOR_SCRIPTS := flow/common/libraries.tcl flow/common/floorplan.tcl flow/common/scan_swap.tcl flow/$(1)/floorplan.tcl
+$(1)_FLOOR_SCRIPTS := flow/common/libraries.tcl flow/common/floorplan.tcl flow/common/tracks.tcl flow/common/scan_swap.tcl flow/$(1)/floorplan.tcl
 $(1)_PLACE_SCRIPTS := flow/common/libraries.tcl flow/common/place.tcl flow/common/scan_stitch.tcl $$(wildcard flow/$(1)/place.tcl)
 $(1)_MACRO_FAST_LIBS ?= $$($(1)_MACRO_LIBS)
+$(1)_LATE_SDC ?= $$($(1)_SDC)
 $(1)_LATE_ENV = $$($(1)_ENV) $(CORNER_ENV) \
+  SDC='$$($(1)_LATE_SDC)' \
   MACRO_FAST_LIBS='$$($(1)_MACRO_FAST_LIBS)' \
   $$(foreach setting,$$($(1)_LATE_SETTINGS),'$$(setting)')
 $(1)_REPORT_SCRIPTS := flow/common/corners.tcl flow/common/clock_report.tcl flow/common/cell_report.tcl flow/common/port_buffers.tcl $(PNR_HOOK_FILES)
@@ -105,7 +107,7 @@ $$($(1)_DIR)/3_place.png: $$($(1)_DIR)/3_place.odb flow/common/image.tcl
 
 # clock trees, then setup and hold repair at both corners
 $$($(1)_DIR)/4_cts.stamp: $$($(1)_DIR)/3_place.odb FORCE
-	$$(call write_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_CTS_SCRIPTS) $$($(1)_VIEW_FILES),$$($(1)_LATE_ENV))
+	$$(call write_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_LATE_SDC) $$($(1)_CTS_SCRIPTS) $$($(1)_VIEW_FILES),$$($(1)_LATE_ENV))
 
 $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.stamp
 	@echo "clock tree of $(1)"
@@ -113,7 +115,7 @@ $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.stamp
 
 # global route, with repair on its wires
 $$($(1)_DIR)/5_1_grt.stamp: $$($(1)_DIR)/4_cts.odb FORCE
-	$$(call write_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_GRT_SCRIPTS),$$($(1)_LATE_ENV))
+	$$(call write_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_LATE_SDC) $$($(1)_GRT_SCRIPTS),$$($(1)_LATE_ENV))
 
 $$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/5_1_grt.stamp
 	@echo "global route of $(1)"
@@ -121,7 +123,7 @@ $$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/5_1_grt.stamp
 
 # detailed route and fillers
 $$($(1)_DIR)/5_route.stamp: $$($(1)_DIR)/5_1_grt.odb FORCE
-	$$(call write_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_ROUTE_SCRIPTS),$$($(1)_LATE_ENV))
+	$$(call write_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_LATE_SDC) $$($(1)_ROUTE_SCRIPTS),$$($(1)_LATE_ENV))
 
 $$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.stamp
 	@echo "detailed route of $(1)"
@@ -129,7 +131,7 @@ $$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.stamp
 
 # repair of the last violations on the routed design, if any
 $$($(1)_DIR)/5_eco.stamp: $$($(1)_DIR)/5_route.odb FORCE
-	$$(call write_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_ECO_SCRIPTS),$$($(1)_LATE_ENV))
+	$$(call write_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_LATE_SDC) $$($(1)_ECO_SCRIPTS),$$($(1)_LATE_ENV))
 
 $$($(1)_DIR)/5_eco.odb: $$($(1)_DIR)/5_eco.stamp
 	@echo "routed repair of $(1)"
@@ -137,7 +139,7 @@ $$($(1)_DIR)/5_eco.odb: $$($(1)_DIR)/5_eco.stamp
 
 # final database, netlist, parasitics and reports
 $$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/5_eco.odb FORCE
-	$$(call write_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_FINAL_SCRIPTS),$$($(1)_LATE_ENV))
+	$$(call write_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_LATE_SDC) $$($(1)_FINAL_SCRIPTS),$$($(1)_LATE_ENV))
 
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.stamp
 	@echo "final database of $(1)"

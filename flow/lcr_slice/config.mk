@@ -5,7 +5,8 @@ lcr_slice_RTL := rtl/lcr_pkg.sv $(filter-out rtl/lcr_pkg.sv rtl/lcr_top.sv rtl/l
 lcr_slice_BLACKBOXES :=
 lcr_slice_MACROS := fakeregfile_128x64 fakeregfile_64x64
 lcr_slice_SDC := constraints/lcr_slice_func.sdc
-lcr_slice_SDC_FILES := $(sort $(wildcard constraints/lcr_slice_*.sdc))
+lcr_slice_SDC_FILES := $(filter-out %_flow.sdc,$(sort $(wildcard constraints/lcr_slice_*.sdc)))
+lcr_slice_LATE_SDC := constraints/lcr_slice_flow.sdc
 
 # floorplan, scan and placement
 lcr_slice_SETTINGS := \
@@ -13,6 +14,7 @@ lcr_slice_SETTINGS := \
   CELL_GROWTH=1.43 \
   CORE_HEIGHT=250.02 \
   MACRO_CHANNEL=6 \
+  MACRO_GAP=0.288 \
   INNER_BAND=10 \
   INNER_BAND_DENSITY=10 \
   TAP_DISTANCE=25 \

@@ -31,7 +31,7 @@ set width [expr {($final_cell_area + $macro_area) / $env(CORE_UTILIZATION) / $he
 set width [expr {ceil($width / $site_width) * $site_width}]
 puts [format "outline %.3f x %.3f um, cells %.1f um2, macros %.1f um2" $width $height $cell_area $macro_area]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
-source $env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+source $env(FLOW_DIR)/common/tracks.tcl
 
 # Sort the macros into columns
 # Column one holds banks 0 and 1, column two banks 2 and 3. Each column
@@ -61,17 +61,32 @@ foreach column {0 1} {
 
 # Place the columns
 # Pins face west, so every macro stays R0. Each column has a pin channel
-# west of it and the inner band east of column two. A macro's y is kept on
-# the M4 track pitch (0.048 um) so that its pins meet the tracks.
+# west of it and the inner band east of column two. A column's x is a whole
+# number of sites and lies on an M5 track (0.012 um above a multiple of
+# 0.048 um), since an M5 track that runs just inside the macros' M4 pins
+# left 1,479 router violations along column one. A macro's y is kept on the
+# M4 track pitch (0.048 um) so that its pins meet the tracks, and stacked
+# macros stand MACRO_GAP apart, since macros 32 nm apart left M4 spacing
+# violations between their obstructions that no wire could clear.
+proc on_m5_track {x} {
+    global site_width
+    set x [expr {floor($x / $site_width + 1e-6) * $site_width}]
+    while {abs(fmod($x - 0.012 + 1e-6, 0.048)) > 2e-6} {
+        set x [expr {$x - $site_width}]
+    }
+    return $x
+}
 set macro_width [expr {[[[lindex $macros 0] getMaster] getWidth] / double($dbu)}]
 set channel $env(MACRO_CHANNEL)
-set column_x(1) [expr {floor(($width - $env(INNER_BAND) - $macro_width) / $site_width) * $site_width}]
-set column_x(0) [expr {floor(($column_x(1) - $channel - $macro_width) / $site_width) * $site_width}]
+set gap $env(MACRO_GAP)
+set column_x(1) [on_m5_track [expr {$width - $env(INNER_BAND) - $macro_width}]]
+set column_x(0) [on_m5_track [expr {$column_x(1) - $channel - $macro_width}]]
 set column_height 0.0
 foreach row [lsort -integer [dict keys [dict get $slots 0]]] {
     set inst [dict get $slots 0 $row]
-    set column_height [expr {$column_height + [[$inst getMaster] getHeight] / double($dbu)}]
+    set column_height [expr {$column_height + [[$inst getMaster] getHeight] / double($dbu) + $gap}]
 }
+set column_height [expr {$column_height - $gap}]
 set column_bottom [expr {($height - $column_height) / 2}]
 foreach column {0 1} {
     set y $column_bottom
@@ -81,9 +96,9 @@ foreach column {0 1} {
         place_macro -macro_name [$inst getName] -location [list $column_x($column) $y] -orientation R0 -exact
         $inst setPlacementStatus FIRM
         puts [format "macro %-40s column %d row %d at %.3f %.3f" [$inst getName] [expr {$column + 1}] $row $column_x($column) $y]
-        set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}]
+        set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu) + $gap}]
     }
-    set column_top($column) $y
+    set column_top($column) [expr {$y - $gap}]
 }
 
 # Take the rows out of the pin channels
@@ -200,7 +215,7 @@ set pin_slots {}
 for {set y [expr {0.012 + $m4_pitch}]} {$y < $height - 0.1} {set y [expr {$y + $m4_pitch}]} {
     lappend pin_slots [list $y M4]
 }
-for {set y [expr {0.016 + $m6_pitch}]} {$y < $height - 0.1} {set y [expr {$y + $m6_pitch}]} {
+for {set y [expr {$m6_track_offset + $m6_pitch}]} {$y < $height - 0.1} {set y [expr {$y + $m6_pitch}]} {
     set clear 1
     foreach strap $straps {
         lassign $strap low high

@@ -33,7 +33,7 @@ set die_height [expr {$env(SOUTH_BAND) + 2 * $slice_height + $channel + $env(NOR
 set die_height [expr {ceil($die_height / $row_height - 1e-6) * $row_height}]
 puts [format "die %.3f x %.3f um, slice %.3f x %.3f um" $die_width $die_height $slice_width $slice_height]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
-source $env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+source $env(FLOW_DIR)/common/tracks.tcl
 
 # Collect the track grids of the slice pin layers
 set pin_layers {}
@@ -84,9 +84,9 @@ proc track_miss {bottom flipped} {
 
 # Place the slices
 # Each copy's bottom edge is moved up by at most 0.4 um from its band, to the
-# position where its pins miss the top's tracks least. With the kit's track
-# offsets (M4 at 0.012 um, M6 at 0.016 um) a copy flipped about the x axis
-# cannot meet M4 and M6 at once, and misses by up to 4 nm.
+# position where its pins miss the top's tracks least. With the M6 track
+# offset of both levels, flipped and unflipped copies alike meet the M4 and
+# M6 tracks exactly, and a copy that still misses stops the floorplan.
 set south_bottom $env(SOUTH_BAND)
 set north_bottom [expr {$env(SOUTH_BAND) + $slice_height + $channel}]
 set west_left $edge
@@ -107,6 +107,9 @@ foreach {name left bottom flipped} $positions {
             set best_miss $miss
             set best_bottom $candidate
         }
+    }
+    if {$best_miss != 0} {
+        error [format "slice %s misses the tracks by %d nm at best" $name [expr {round($best_miss * 1000.0 / $dbu)}]]
     }
     set bottom [expr {$best_bottom / double($dbu)}]
     place_macro -macro_name $name -location [list $left $bottom] -orientation [dict get $orientations $name] -exact
