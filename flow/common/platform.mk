@@ -18,6 +18,9 @@ SLOW_LIBS := \
 # fast corner, LVT
 FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 
+# typical corner, LVT
+TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
+
 # Small cells are barred to ease routing. Plain flops without a scan twin
 # (DFFHQx4 and the falling-edge ones) are barred, because the scan swap
 # replaces every plain flop by SDFHx1.
