@@ -185,3 +185,42 @@ clean:
 .PHONY: ci
 ci:
 	tests/run_ci.sh
+
+# Sign-off of both levels and the project's own checks beside it
+# The slice runs whole first, then the top, one at a time. Flat timing,
+# the clock report, the target scripts and the IR drop of both levels read
+# what those runs wrote. Every step runs even if an earlier one fails, and
+# the target fails if any did.
+SIGNOFF_DIR := $(BUILD)/signoff
+FLAT_DIR := $(BUILD)/flat
+FLAT_CASES := func:SS func:TT func:FF shift:SS shift:TT shift:FF
+INSERTION_LIMIT := 640
+SKEW_LIMIT := 120
+.PHONY: signoff signoff-lcr_slice signoff-lcr_top flat-timing ir-both-levels check-targets-final
+
+signoff-lcr_slice signoff-lcr_top: signoff-%:
+	signoff run signoff/$*.toml -j $(THREADS) --out $(SIGNOFF_DIR)/$*
+
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@printf '%s\n' $(FLAT_CASES) | xargs -P 3 -I{} sh -c 'case={}; \
+	  env FLAT_MODE=$${case%%:*} FLAT_CORNER=$${case##*:} \
+	    FLAT_LIBS="$$(echo "$(SLOW_LIBS)" | sed "s/_SS_/_$${case##*:}_/g")" \
+	    MACRO_LIBS="$(lcr_slice_MACRO_LIBS)" SLICE_RUN=$(SIGNOFF_DIR)/lcr_slice TOP_RUN=$(SIGNOFF_DIR)/lcr_top \
+	    FLAT_OUT=$(FLAT_DIR) INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
+	    sta -no_init -no_splash -exit tests/flat_timing.tcl > $(FLAT_DIR)/$${case%%:*}_$${case##*:}.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)" $(FLAT_DIR)/$${case%%:*}_$${case##*:}.log; \
+	  if [ $$status -ne 0 ]; then echo "FAIL  flat timing {} exited with $$status"; fi; exit $$status'
+
+ir-both-levels:
+	$(PYTHON_EXE) tests/ir_both_levels.py $(SIGNOFF_DIR)/lcr_slice/report.json $(SIGNOFF_DIR)/lcr_top/report.json
+
+check-targets-final:
+	$(MAKE) check-targets TARGET_STAGE=6_final
+
+signoff:
+	@failed=0; \
+	for step in signoff-lcr_slice signoff-lcr_top flat-timing check-targets-final ir-both-levels; do \
+	  echo "== $$step"; $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "== $$step FAILED"; }; \
+	done; \
+	echo "signoff steps failed: $$failed"; [ $$failed -eq 0 ]

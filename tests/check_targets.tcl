@@ -5,6 +5,9 @@ set hold_share_limit 7.0
 set slvt_share_limit 35.0
 set aspect_low 1.8
 set aspect_high 2.2
+set utilization_target 56.0
+set utilization_tolerance 3.0
+set channel_limit 12.0
 
 set failures 0
 proc judge {name value ok text} {
@@ -58,6 +61,42 @@ judge hold_buffers $hold_share [expr {$hold_share < $hold_share_limit}] \
 set slvt_share [expr {100.0 * $slvt_count / $cell_count}]
 judge slvt_cells $slvt_share [expr {$slvt_share <= $slvt_share_limit}] \
     [format "%.2f%% of %d cells, limit %.1f%%" $slvt_share $cell_count $slvt_share_limit]
+
+# Judge the slice's utilization
+# Cells, taps and macros over the core area, fillers left out. The
+# specification sizes the outline for 56% of the routed slice; a layout
+# within 3 points of it passes.
+if {$env(LEVEL) eq "lcr_slice"} {
+    set used 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isFiller]} continue
+        set used [expr {$used + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+    set utilization [expr {100.0 * $used / $core_area}]
+    judge utilization $utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+        [format "%.1f%% of %.1f um2 (cells, taps and macros), target %.0f%% within %.0f points" \
+        $utilization $core_area $utilization_target $utilization_tolerance]
+}
+
+# Judge the plain channels between the slices at the top
+# Each south copy faces the north copy above it across a channel that holds
+# no logic; its height is measured between the placed outlines.
+if {$env(LEVEL) eq "lcr_top"} {
+    foreach {lower upper} {u_slice_sw u_slice_nw u_slice_se u_slice_ne} {
+        set lower_inst [$block findInst $lower]
+        set upper_inst [$block findInst $upper]
+        if {$lower_inst eq "NULL" || $upper_inst eq "NULL"} {
+            judge channel 0 0 "$lower or $upper is missing"
+            continue
+        }
+        set gap [expr {([[$upper_inst getBBox] yMin] - [[$lower_inst getBBox] yMax]) / double($dbu)}]
+        judge "channel $lower" $gap [expr {$gap >= 0 && $gap <= $channel_limit}] \
+            [format "%.2f um from %s up to %s, limit %.0f um" $gap $lower $upper $channel_limit]
+    }
+}
 
 # Judge the die's shape at the top
 if {$env(LEVEL) eq "lcr_top"} {
