@@ -16,10 +16,16 @@ set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) \
     -clock $env(MIN_CLOCK_LAYER)-$env(MAX_ROUTING_LAYER)
 
 # Time on extracted wires
+# In a session with two corners, extraction leaves the timer without
+# parasitics, so they are written and read back for each corner before the
+# constraints place the port budgets on the register mean.
 extract_parasitics -ext_model_file $env(RC_RULES)
-
-# Find the register mean again on the extracted wires
+write_spef $build_dir/5_eco_in.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/5_eco_in.spef
+}
 read_sdc $env(SDC)
+report_parasitic_annotation
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 puts [format "routed slack: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
@@ -51,6 +57,12 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     filler_placement [split $env(FILL_CELLS) ,]
     global_connect
     extract_parasitics -ext_model_file $env(RC_RULES)
+    write_spef $build_dir/5_eco_out.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build_dir/5_eco_out.spef
+    }
+    read_sdc $env(SDC)
+    report_parasitic_annotation
     puts [format "after repair: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 } else {
     puts "nothing to repair"

@@ -18,9 +18,17 @@ if {[file exists $level_script]} {
 # parasitics.
 extract_parasitics -ext_model_file $env(RC_RULES)
 
-# Find the register mean again on the extracted wires
-read_sdc $env(SDC)
 write_spef $build_dir/6_final.spef
+
+# Annotate both corners and find the register mean again
+# In a session with two corners, extraction leaves the timer without
+# parasitics (every driver unannotated), so the written parasitics are read
+# back for each corner before the constraints place the port budgets.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/6_final.spef
+}
+read_sdc $env(SDC)
+report_parasitic_annotation
 
 # Report at both corners
 report_design_area
