@@ -3,6 +3,8 @@ design = "designs/lcr_slice.json"
 
 [files]
 synth = "build/lcr_slice/1_synth.v"
+def = "build/lcr_slice/6_final.def"
+gds = "build/lcr_slice/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
