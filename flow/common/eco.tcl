@@ -3,6 +3,26 @@
 source $env(FLOW_DIR)/common/corners.tcl
 set build_dir $env(BUILD_DIR)
 
+# Nets named in a router violation report
+proc route_violation_nets {report} {
+    set nets {}
+    if {![file exists $report]} {
+        return $nets
+    }
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {srcs:(.*)} $line -> sources]} {
+            foreach {source} $sources {
+                if {[regexp {^net:(.+)$} $source -> net_name]} {
+                    lappend nets $net_name
+                }
+            }
+        }
+    }
+    close $file
+    return $nets
+}
+
 # Read the routed design
 read_db $build_dir/5_route.odb
 set ::clock_tree_built 1
@@ -64,6 +84,29 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     read_sdc $env(SDC)
     report_parasitic_annotation
     puts [format "after repair: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+} elseif {[llength [set route_violations [route_violation_nets $build_dir/5_route_drc.rpt]]]} {
+    # Route again where the detailed route left violations
+    # The nets named at each violation lose their wires and are routed
+    # again with the rest held as they are.
+    puts "routed slack met; [llength $route_violations] nets at router violations are routed again"
+    remove_fillers
+    set block [ord::get_db_block]
+    foreach net_name [lsort -unique $route_violations] {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+    }
+    detailed_route -output_drc $build_dir/5_eco_drc.rpt -bottom_routing_layer $env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $env(MAX_ROUTING_LAYER) -droute_end_iter 64 -verbose 1
+    filler_placement [split $env(FILL_CELLS) ,]
+    global_connect
+    extract_parasitics -ext_model_file $env(RC_RULES)
+    write_spef $build_dir/5_eco_out.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build_dir/5_eco_out.spef
+    }
+    read_sdc $env(SDC)
+    puts [format "after routing again: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 } else {
     puts "nothing to repair"
 }
