@@ -80,8 +80,7 @@ lcr_top_LATE_SETTINGS := \
   HOLD_MARGIN=3 \
   HOLD_CELLS=HB1xp67_ASAP7_75t_L,HB2xp67_ASAP7_75t_L,HB3xp67_ASAP7_75t_L,HB4xp67_ASAP7_75t_L \
   HOLD_BUFFER_NAMES=hold* \
-  ROUTING_ADJUSTMENT=0.25 \
-  ROUTE_OFF_TRACK=1
+  ROUTING_ADJUSTMENT=0.25
 
 # The top needs the slice views before synthesis and the floorplan
 $(BUILD)/lcr_top/1_synth.stamp: $(SLICE_VIEWS)/lcr_slice_slow.lib
