@@ -88,8 +88,8 @@ set_output_delay {*}$ring_outside -min 0 [get_ports $scan_out_ring]
 set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
-# Bound the asynchronous resets to one clk period instead of a recovery check, as inside the slices. Both pass a reset synchronizer before any register uses them.
-set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# Bound the asynchronous resets to two clk periods from the pin to every reset synchronizer instead of a recovery check. Both pass a reset synchronizer before any register uses them. The path runs up to 530 um to the north slices and then inside a slice, whose own part is bounded to one period there, so one period for both missed by up to 62 ps at global route; the specification's reset timing allows two.
+set_max_delay 1666 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Bound the ring crossings inside the slices when they are read flat. Each is a toggle handshake through a two-flop synchronizer with its data held stable, so one clk period is enough.

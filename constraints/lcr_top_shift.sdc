@@ -69,8 +69,8 @@ set_input_delay {*}$ring_outside -max 4000 $ring_inputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 set_output_delay {*}$ring_outside -max 4000 $ring_outputs
 
-# Bound the asynchronous resets to one clk period of the functional mode, as inside the slices. With test_mode high they bypass the synchronizers and reach register data pins directly.
-set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# Bound the asynchronous resets to two clk periods of the functional mode, as in that mode. With test_mode high they bypass the synchronizers and reach register data pins directly.
+set_max_delay 1666 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Bound the ring crossings inside the slices when they are read flat, with the slices' own bound of one functional clk period. Each is a toggle handshake through a two-flop synchronizer with its data held stable.

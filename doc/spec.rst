@@ -182,13 +182,18 @@ other domain, so each side of a station sees both resets.
    ``clk`` side, ring reset     the acknowledge holds and no request is served
    ============================ ===============================================================
 
+A reset reaches every reset synchronizer of the unit within two ``clk``
+periods (1.67 ns) of the unit's pin, and within one period of a slice's pin
+inside the slice. The path to the north slices runs up to 530 um, and one
+period for the whole path missed by up to 62 ps at global route.
+
 The minimum reset length follows from these rules. After a reset starts, the
-acknowledge stops changing within three ``clk`` cycles (2.5 ns). The ring side
+acknowledge stops changing within four ``clk`` cycles (3.3 ns). The ring side
 sees the reset within two ``ring_clk`` edges and its request toggle then
 follows the synchronized acknowledge within three more, about 30 ns after
 the reset started. The ``clk`` side must not serve again before that, and it
 leaves the reset four ``clk`` cycles after the pin rises. A reset of four
-``ring_clk`` cycles (40 ns, 48 ``clk`` cycles) leaves about 13 ns of margin and
+``ring_clk`` cycles (40 ns, 48 ``clk`` cycles) leaves about 12 ns of margin and
 also clears every pipeline and handshake of both sides, the deepest being the
 five-stage slice pipeline.
 

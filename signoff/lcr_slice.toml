@@ -63,3 +63,39 @@ output_ns = [0.0, 4.5]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
+
+# Scan is stitched after synthesis. The RTL declares the scan ports, with
+# scan_out tied low, so functional equivalence holds scan_en at 0.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted in the floorplan and placement stages, after synthesis"
+
+# Crossings between clk and ring_clk, as the specification's ring station
+# and reset sections describe them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_station.req", "u_ring_station.ack"]
+reason = "toggle request (ring_clk to clk) and acknowledge (clk to ring_clk) of the ring station's handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_station.held_address", "u_ring_station.held_read", "u_ring_station.held_write_data"]
+reason = "held on ring_clk from the request toggle until the acknowledge returns; the clk side reads them only while serve, from the synchronized request, is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_station.read_hold"]
+reason = "held on clk from the serve until the next request; the ring_clk side loads it only on complete, from the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, asserted at once and released through a two-flop synchronizer and two plain stages in each clock domain"
+
+[[crossing]]
+scheme = "static"
+from = ["slice_id"]
+reason = "tied to a constant for each copy at the top and never switches"

@@ -3,6 +3,8 @@ design = "designs/lcr_top.json"
 
 [files]
 synth = "build/lcr_top/1_synth.v"
+def = "build/lcr_top/6_final.def"
+gds = "build/lcr_top/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -28,6 +30,7 @@ sdc = ["constraints/lcr_top_shift.sdc"]
 [[macro]]
 name = "lcr_slice"
 lef = "build/lcr_top/slice_views/lcr_slice.lef"
+gds = "build/lcr_slice/6_final.gds"
 lib = { slow = "build/lcr_top/slice_views/lcr_slice_slow.lib", typical = "build/lcr_top/slice_views/lcr_slice_typical.lib", fast = "build/lcr_top/slice_views/lcr_slice_fast.lib" }
 
 # scan ports in func carry the shift budget and are cut by false paths
@@ -36,3 +39,20 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# Scan is stitched after synthesis. The RTL declares the scan ports, with
+# the top's own chain outputs tied low, so functional equivalence holds
+# scan_en at 0.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted in the floorplan and placement stages, after synthesis"
+
+# The resets into the spine's own synchronizers, as the specification's
+# reset section describes them
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, asserted at once and released through a two-flop synchronizer in each clock domain of the spine"

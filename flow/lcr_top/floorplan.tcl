@@ -184,24 +184,30 @@ foreach net_name {VDD VSS} {
 set m7_straps [lsort -unique -real -index 0 $m7_straps]
 
 # List the pin slots across a stretch of a horizontal edge
-# Pins stand two tracks apart on M5 (0.096 um) and M7 (0.128 um), and an M7
-# slot clears the straps by three spacings.
-proc edge_slots {low high} {
+# Pins stand two tracks apart on M5 (0.096 um) and M7 (0.128 um). Slots on
+# both layers clear the M7 straps by three spacings: an M7 pin would touch
+# the strap, and an M5 pin the M5 pads of the via stacks from the M2 rails
+# up to the strap, which left 156 M5 spacing and short violations at the
+# north and south edges of run top-r2.
+proc clear_of_straps {x} {
     global m7_straps
+    foreach strap $m7_straps {
+        lassign $strap strap_low strap_high
+        if {$x > $strap_low - 0.11 && $x < $strap_high + 0.11} {
+            return 0
+        }
+    }
+    return 1
+}
+proc edge_slots {low high} {
     set slots {}
     for {set x [expr {0.012 + ceil(($low - 0.012) / 0.096) * 0.096}]} {$x < $high} {set x [expr {$x + 0.096}]} {
-        lappend slots [list $x M5]
+        if {[clear_of_straps $x]} {
+            lappend slots [list $x M5]
+        }
     }
     for {set x [expr {0.016 + ceil(($low - 0.016) / 0.128) * 0.128}]} {$x < $high} {set x [expr {$x + 0.128}]} {
-        set clear 1
-        foreach strap $m7_straps {
-            lassign $strap strap_low strap_high
-            if {$x > $strap_low - 0.11 && $x < $strap_high + 0.11} {
-                set clear 0
-                break
-            }
-        }
-        if {$clear} {
+        if {[clear_of_straps $x]} {
             lappend slots [list $x M7]
         }
     }
