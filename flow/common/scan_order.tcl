@@ -114,29 +114,22 @@ dict for {chain entry} $chains {
     }
 
     # Stitch in the new order
-    # The scan output keeps its port buffer, which moves to the last flop.
-    set last [lindex $flops end]
-    set tail_input ""
+    # The scan output keeps its port buffer, whose input moves to the last
+    # flop. Buffers between the old last flop and the port buffer stay where
+    # they are: repair may have shared one with functional loads, and moving
+    # such a buffer's input once gave those loads another flop's output.
+    # Buffers left without a load are removed below.
     set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-    for {set depth 0} {$depth < 8 && $tail_input eq ""} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || $driver eq $last} break
-        set input [$driver findITerm A]
-        set net [$input getNet]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getInst] eq $last} {
-                set tail_input $input
-            }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
         }
     }
-    if {$tail_input eq ""} {
-        error "chain $chain: no buffer between the last flop and scan_out\[$chain\]"
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        error "chain $chain: scan_out\[$chain\] has no port buffer"
     }
+    set tail_input [$driver findITerm A]
     set net $first_net
     foreach flop $order {
         [$flop findITerm SI] connect $net
