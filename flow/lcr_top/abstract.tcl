@@ -31,7 +31,14 @@ rename set_driving_cell {}
 rename set_driving_cell_ignored set_driving_cell
 source $env(PLATFORM_DIR)/setRC.tcl
 if {$routed} {
+    # Extraction alone leaves the timer's drivers unannotated in this tool,
+    # so the parasitics are written and read back before the view is made.
+    # Views written without them put the slice's clock insertion at SS at
+    # 181 to 213 ps, where the final slice reads 249 to 290 ps.
     extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $view_dir/lcr_slice_$corner.spef
+    read_spef $view_dir/lcr_slice_$corner.spef
+    report_parasitic_annotation
 } else {
     estimate_parasitics -placement
 }

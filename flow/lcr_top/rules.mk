@@ -71,14 +71,16 @@ lcr_top_SETTINGS := \
 # clock tree, hold repair and routing
 # Buffers in front of the slices' clk pins bring them MACRO_DELAY_LEAD ahead
 # of the spine's register mean at SS, the slice's own mean insertion there
-# (169 ps in its final run), so that the registers of both levels meet.
-# Balanced by the tree builder alone, the slice pins came 188 to 207 ps
-# ahead and the slice registers about 30 ps before the spine's: traversal
-# inputs into the slices missed setup by 11 ps (run top-e4), and the early
-# launch of the slices' outputs is the likely cause of most of the top's
-# 14,000 hold buffers (15% of its cell area), which was not traced path by
-# path. A separate tree for the four pins from one root took 143 ps and
-# missed its target by 88 ps.
+# (270.1 ps in its final run, slice-f5), so that the registers of both
+# levels meet.
+# Balanced by the tree builder alone on views without wire parasitics, the
+# slice pins came 188 to 207 ps ahead, so the slice registers came about 70
+# ps after the spine's. Traversal inputs into the slices missed setup by
+# 11 ps in run top-e4, and the top took 14,000 hold buffers (15% of its
+# cell area), which were not traced path by path. The buffers only delay:
+# a pin that the tree puts later than the target stays where it is. A
+# separate tree for the four pins from one root took 143 ps and missed its
+# target by 88 ps.
 lcr_top_LATE_SETTINGS := \
   MIN_CLOCK_LAYER=M5 \
   CLOCK_WIRE_LAYER=M5 \
@@ -89,7 +91,7 @@ lcr_top_LATE_SETTINGS := \
   CTS_CLUSTER_DIAMETER=15 \
   MACRO_DELAY_PINS=clk \
   MACRO_DELAY_BUFFER=BUFx4f_ASAP7_75t_L \
-  MACRO_DELAY_LEAD=165 \
+  MACRO_DELAY_LEAD=270 \
   MACRO_DELAY_MAX=4 \
   HOLD_MARGIN=1 \
   HOLD_CELLS=HB1xp67_ASAP7_75t_L,HB2xp67_ASAP7_75t_L,HB3xp67_ASAP7_75t_L,HB4xp67_ASAP7_75t_L \
