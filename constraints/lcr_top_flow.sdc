@@ -16,8 +16,9 @@ unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -from [get_ports {scan_in[*]}]
 unset_path_exceptions -to [get_ports {scan_out[*]}]
 
-# The shift mode's maximum of 4 ns is cut to 400 ps on the clk chains, which
-# an 833 ps period can meet, so that setup repair leaves the short chain
-# ends alone. The minimum of 0 stays.
-set_input_delay {*}$clk_outside -max 400 [get_ports $scan_in_clk]
-set_output_delay {*}$clk_outside -max 400 [get_ports $scan_out_clk]
+# Only hold is repaired on the scan ports here, since shift runs at 10 ns.
+# A maximum of 400 ps on the clk chains, which a slice's chain end cannot
+# meet (its scan output leaves 425 ps after its clock pin at SS), had the
+# repair string up to 15 buffers behind it in run top-e6.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
