@@ -101,10 +101,12 @@ say "total negative setup slack: [string trim [read [set file [open $out_dir/${m
 close $file
 
 # Clock insertion and skew
-# A sink's insertion is the midpoint of its early and late rising arrival.
-proc rise_middle {clock pin} {
-    with_output_to_variable text { report_arrival -digits 3 $pin }
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+# A sink's insertion is the midpoint of its early and late rising arrival;
+# the late one bounds the insertion.
+proc rise_middle {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
         return {}
     }
     list [expr {($early + $late) / 2.0}] $late
@@ -112,7 +114,15 @@ proc rise_middle {clock pin} {
 
 if {$mode eq "func"} {
     set groups {}
-    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set sinks [all_registers -rise_clock clk -edge_triggered -clock_pins]
+    foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeregfile_*"] {
+        foreach pin [get_pins -of_objects $macro] {
+            if {[get_property $pin lib_pin_name] in {rclk wclk}} {
+                lappend sinks $pin
+            }
+        }
+    }
+    foreach pin $sinks {
         set cell [$pin instance]
         set name [get_full_name $cell]
         set owner top
@@ -121,8 +131,8 @@ if {$mode eq "func"} {
                 set owner $slice
             }
         }
-        if {[get_property $cell is_macro]} {
-            set master [get_property [get_property $cell liberty_cell] name]
+        set master [get_property [get_property $cell liberty_cell] name]
+        if {[string match fakeregfile_* $master]} {
             set group "$owner macros $master [get_property $pin lib_pin_name]"
         } else {
             set gate 0
@@ -148,7 +158,7 @@ if {$mode eq "func"} {
         set lates {}
         set unread 0
         foreach pin [dict get $groups $group] {
-            set arrival [rise_middle clk [get_full_name $pin]]
+            set arrival [rise_middle $pin]
             if {$arrival eq {}} {
                 incr unread
                 continue
