@@ -41,8 +41,9 @@ for level in lcr_slice lcr_top; do
         --only lock,design,bench,coverage,mutants -j "$threads" --out "build/signoff/ci_function_$level"
 done
 
-# Four-state run: no control output unknown after reset, and the bad case
-step xcheck make xcheck xcheck-bad THREADS="$threads"
+# Four-state run: no control output unknown after reset, and the bad case;
+# the register-file models must catch a read and a write of one row
+step xcheck make xcheck xcheck-bad collision-bad THREADS="$threads"
 
 # Flow at full size, as far as it goes
 step flow make place THREADS="$threads"

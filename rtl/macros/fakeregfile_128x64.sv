@@ -28,9 +28,17 @@ module fakeregfile_128x64 (
   end
 
   // The port clocks are one net in this design, so a read and a write of
-  // one row on the same edge is a collision.
+  // one row on the same edge is a collision. The check starts once both
+  // ports have been idle on an edge, which the design's reset brings about:
+  // before its first reset the design's state, and so the ports, are
+  // undefined (a netlist started with every register at 1 reads and writes
+  // row 127 on the first edge).
+  logic armed = 1'b0;
   always @(posedge rclk) begin
-    if (ren_in === 1'b1 && wen_in === 1'b1 && raddr_in === waddr_in) begin
+    if (ren_in === 1'b0 && wen_in === 1'b0) begin
+      armed <= 1'b1;
+    end
+    if (armed && ren_in === 1'b1 && wen_in === 1'b1 && raddr_in === waddr_in) begin
       $error("fakeregfile_128x64: read and write of row %0d on one edge", raddr_in);
     end
   end
