@@ -28,3 +28,19 @@ xcheck-bad:
 	@if grep -qx 'BENCH PASS' $(XCHECK_DIR)/bad/xcheck.log; then \
 	  echo "xcheck-bad: the check missed an unreset flag"; exit 1; \
 	else echo "xcheck-bad: the unreset flag was caught, as it must be"; fi
+
+# The register-file models' collision check, armed once the ports have idled
+# after reset, must catch a read and a write of one row on one edge
+COLLISION_DIR := $(BUILD)/collision
+COLLISION_ARGS = -f tb/bench.f --top lcr_top_tb --seed 1 --threads $(THREADS) +test=workload +period_ns=0.833
+.PHONY: collision-bad
+collision-bad:
+	@rm -rf $(COLLISION_DIR) && mkdir -p $(COLLISION_DIR)
+	@cp -r rtl tb model $(COLLISION_DIR)/
+	@patch -s -d $(COLLISION_DIR) -p1 < tests/cases/macro_collision.patch
+	@echo "test=workload with tests/cases/macro_collision.patch in $(COLLISION_DIR)"
+	@cd $(COLLISION_DIR) && $(SIM_RUN) $(COLLISION_ARGS) > collision.log 2>&1; echo "exit $$?" >> collision.log
+	@if grep -q 'read and write of row' $(COLLISION_DIR)/collision.log; then \
+	  grep -m1 'read and write of row' $(COLLISION_DIR)/collision.log; \
+	  echo "collision-bad: the collision was caught, as it must be"; \
+	else tail -n 5 $(COLLISION_DIR)/collision.log; echo "collision-bad: the check missed a collision"; exit 1; fi
