@@ -49,6 +49,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted in the floorplan and placement stages, after synthesis"
 
+# The resets into the slices, which synchronize each reset locally; the
+# slice's own sign-off checks those synchronizers as reset crossings
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_slice_nw.rst_n", "u_slice_sw.rst_n", "u_slice_ne.rst_n", "u_slice_se.rst_n", "u_slice_nw.ring_rst_n", "u_slice_sw.ring_rst_n", "u_slice_ne.ring_rst_n", "u_slice_se.ring_rst_n"]
+modes = ["func"]
+reason = "each slice takes both raw resets at its pins and releases them through its own two-flop synchronizers, which the slice's sign-off checks as reset crossings"
+
 # The resets into the spine's own synchronizers, as the specification's
 # reset section describes them
 [[crossing]]
