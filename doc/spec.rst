@@ -305,3 +305,27 @@ hold repair add 43% (run slice-g1). The utilization target is therefore
 applied to the routed slice's cells, so the floorplan scales the
 synthesized area by 1.43. That gives a slice of 101.0 x 250.0 um and a die
 of 252.0 x 532.2 um, 2.11 times as tall as wide (run slice-p3).
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen as of the first full pass of both levels (runs slice-f5
+and top-f7 of the table of runs). Those runs called for no change to the
+design's RTL; their fixes were to the floorplan, the constraints, the flow
+and the register-file models' collision check, each in the run records.
+From here on an RTL change needs a reason from a report, a review finding
+or a failing test.
+
+The outline that 56% utilization of the routed slice gives, with the die
+about twice as tall as wide:
+
+.. table:: Outline at RTL freeze
+
+   ============ ====================== ==========================================
+   Outline      Size (um)              Notes
+   ============ ====================== ==========================================
+   slice        100.980 x 250.020      25,247 um2; 55.4% of it holds cells, taps
+                                       and macros once routed (run slice-f5)
+   die          251.964 x 532.170      134,087 um2, 2.11 times as tall as wide;
+                                       the goal on ``die_area_um2``
+   ============ ====================== ==========================================

@@ -36,4 +36,25 @@ same name gives the cause and the fix where a run decided something.
    top-r1   lcr_top   detailed route not run   not run   not run   0        —     5,624      top-clock-tree
    top-c2   lcr_top   clock tree     -20.4     -57,646   +4.7      not run  —     5,604      top-clock-tree
    top-g2   lcr_top   global route   -33.0     -148,289  +4.2      0        —     6,830      top-clock-tree
+   slice-p4 lcr_slice placement      0.0       0.0       —         not run  —     8,501      slice-floorplan-and-scan-order
+   slice-c4 lcr_slice clock tree     +13.4     0.0       +5.9      not run  —     9,612      slice-floorplan-and-scan-order
+   slice-g3 lcr_slice global route   +4.4      0.0       +1.3      0        —     9,720      slice-floorplan-and-scan-order
+   slice-r3 lcr_slice detailed route -0.7      -0.7      +4.3      0        5     9,720      slice-floorplan-and-scan-order
+   slice-e4 lcr_slice routed repair  +2.3      0.0       +3.1      0        0     9,720      slice-floorplan-and-scan-order
+   slice-f4 lcr_slice final          +2.3      0.0       +3.1      0        0     9,720      slice-floorplan-and-scan-order
+   slice-c5 lcr_slice clock tree     +13.4     0.0       +5.9      not run  —     9,615      slice-floorplan-and-scan-order
+   slice-g4 lcr_slice global route   +0.7      0.0       +2.5      0        —     9,733      slice-floorplan-and-scan-order
+   slice-r4 lcr_slice detailed route -4.4      -362.1    +2.5      0        0     9,733      slice-floorplan-and-scan-order
+   slice-e5 lcr_slice routed repair  +2.5      0.0       +3.0      0        0     9,733      slice-floorplan-and-scan-order
+   slice-f5 lcr_slice final          +2.5      0.0       +3.0      0        0     9,733      slice-signoff
+   top-r3   lcr_top   detailed route not timed not timed —         0        156   —          top-route
+   top-e4   lcr_top   routed repair  -11.4     -1,406.7  +7.2      0        0     —          top-route
+   top-e5   lcr_top   routed repair  -14.6     not read  +6.0      0        0     —          top-route
+   top-e6   lcr_top   routed repair  -178.8    not read  +1.8      0        0     —          top-route
+   top-p5   lcr_top   placement      0.0       0.0       —         not run  —     —          top-route
+   top-c7   lcr_top   clock tree     -40.4     -58,733   +4.4      not run  —     4,780      top-route
+   top-g7   lcr_top   global route   -98.6     -74,295   -2.1      0        —     5,731      top-route
+   top-r7   lcr_top   detailed route -98.6     -77,481   -1.0      0        0     5,731      top-route
+   top-e7   lcr_top   routed repair  -14.8     -9,458.9  +7.1      0        0     5,749      top-route
+   top-f7   lcr_top   final          -14.8     -9,458.9  +7.1      0        0     5,749      top-signoff
    ======== ========= ============== ========= ========= ========= ======== ===== ========== ==================
