@@ -216,7 +216,7 @@ ir-both-levels:
 	$(PYTHON_EXE) tests/ir_both_levels.py $(SIGNOFF_DIR)/lcr_slice/report.json $(SIGNOFF_DIR)/lcr_top/report.json
 
 check-targets-final:
-	$(MAKE) check-targets TARGET_STAGE=6_final
+	$(MAKE) -k check-targets TARGET_STAGE=6_final
 
 signoff:
 	@failed=0; \
