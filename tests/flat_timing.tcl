@@ -122,7 +122,12 @@ if {$mode eq "func"} {
             }
         }
     }
+    set seen {}
     foreach pin $sinks {
+        # A macro's read clock is also a register clock pin: count it once
+        set pin_name [get_full_name $pin]
+        if {[dict exists $seen $pin_name]} continue
+        dict set seen $pin_name 1
         set cell [$pin instance]
         set name [get_full_name $cell]
         set owner top
