@@ -88,7 +88,9 @@ named by their plusargs, as in the testbench's run list.
      - medium
      - Macro clock pins at the register mean or up to 20 ps early, with hold
        buffers planned and counted.
-     - Clock report and fast-corner hold, not yet run
+     - The final clock report of run slice-f5 (macro clock pins 9.2 to 21.4
+       ps ahead of the register mean at SS, up to 1.4 ps over the plan; see
+       the pending list) and the slice's sign-off hold, met by 2.5 ps at FF
    * - C1
      - Refill disabled in slice 2 with its buffers full. A registered
        ``issue_ready`` taken from the split buffers stops issue to all four
