@@ -1,5 +1,8 @@
 include = "signoff/lcr_top.limits.toml"
 design = "designs/lcr_top.json"
+# The top's constraint audit ran past the default time-out of 60 minutes
+# at SS in func (full run of top-f7), so every time-out is tripled.
+patience = 3
 
 [files]
 synth = "build/lcr_top/1_synth.v"
