@@ -76,20 +76,20 @@ Results
 
 .. table:: Runs of this record (flow figures: setup at SS, hold at FF)
 
-   ======== ============== ======== ========== ======= ======== ==== ========== ==================== ===========
-   Run      Stage          WNS (ps) TNS (ps)   Hold    Overflow DRC  Cell area  Hold buffers         Slice views
-   ======== ============== ======== ========== ======= ======== ==== ========== ==================== ===========
-   top-r3   detailed route not timed not timed —       0        156  —          12,615, 15.5%        slice-f4
-   top-e4   routed repair  -11.4    -1,406.7   +7.2    0        0    —          14,324, 15.5%        slice-f4
-   top-e5   routed repair  -14.6    not read   +6.0    0        0    —          4,078, 4.6%          slice-f5
-   top-e6   routed repair  -178.8   not read   +1.8    0        0    —          3,410, 4.7%          slice-f5
-   top-p5   placement      0.0      0.0        —       not run  —    —          none                 slice-f5
-   top-c7   clock tree     -40.4    -58,733    +4.4    not run  —    4,780 um2  445, 0.66%           slice-f5
-   top-g7   global route   -98.6    -74,295    -2.1    0        —    5,731 um2  3,114, 4.26%         slice-f5
-   top-r7   detailed route -98.6    -77,481    -1.0    0        0    5,731 um2  3,114, 4.26%         slice-f5
-   top-e7   routed repair  -14.8    -9,458.9   +7.1    0        0    5,749 um2  4,022, 4.54%         slice-f5
-   top-f7   final          -14.8    -9,458.9   +7.1    0        0    5,749 um2  4,022, 4.54%         slice-f5
-   ======== ============== ======== ========== ======= ======== ==== ========== ==================== ===========
+   ======== ============== ========= ========== ======= ======== ==== ========== ==================== ===========
+   Run      Stage          WNS (ps)  TNS (ps)   Hold    Overflow DRC  Cell area  Hold buffers         Slice views
+   ======== ============== ========= ========== ======= ======== ==== ========== ==================== ===========
+   top-r3   detailed route not timed not timed  —       0        156  —          12,615, 15.5%        slice-f4
+   top-e4   routed repair  -11.4     -1,406.7   +7.2    0        0    —          14,324, 15.5%        slice-f4
+   top-e5   routed repair  -14.6     not read   +6.0    0        0    —          4,078, 4.6%          slice-f5
+   top-e6   routed repair  -178.8    not read   +1.8    0        0    —          3,410, 4.7%          slice-f5
+   top-p5   placement      0.0       0.0        —       not run  —    —          none                 slice-f5
+   top-c7   clock tree     -40.4     -58,733    +4.4    not run  —    4,780 um2  445, 0.66%           slice-f5
+   top-g7   global route   -98.6     -74,295    -2.1    0        —    5,731 um2  3,114, 4.26%         slice-f5
+   top-r7   detailed route -98.6     -77,481    -1.0    0        0    5,731 um2  3,114, 4.26%         slice-f5
+   top-e7   routed repair  -14.8     -9,458.9   +7.1    0        0    5,749 um2  4,022, 4.54%         slice-f5
+   top-f7   final          -14.8     -9,458.9   +7.1    0        0    5,749 um2  4,022, 4.54%         slice-f5
+   ======== ============== ========= ========== ======= ======== ==== ========== ==================== ===========
 
 Global and detailed route rows time global-route estimates; routed repair
 and final rows time extracted wires read back for each corner. top-p5's
