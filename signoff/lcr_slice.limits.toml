@@ -42,3 +42,8 @@ uncertainty_ns = [0.010, 0.025]
 [[goal]]
 figure = "macro_area_um2"
 min = 4119.0
+
+# outline fixed at RTL freeze, 100.980 x 250.020 um for 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 25248.0

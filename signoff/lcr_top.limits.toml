@@ -77,3 +77,8 @@ min = 64.0
 [[goal]]
 figure = "bench_step_latency_cycles"
 max = 6.0
+
+# die outline fixed at RTL freeze, 251.964 x 532.170 um around the slices
+[[goal]]
+figure = "die_area_um2"
+max = 134088.0
