@@ -50,6 +50,15 @@ set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 puts [format "routed slack: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 
+# Take out hold buffers that the extracted wires do not need
+set route_report $build_dir/5_route_drc.rpt
+if {[info exists env(HOLD_TRIM_MARGIN)]} {
+    source $env(FLOW_DIR)/common/hold_trim.tcl
+    if {[llength $removed]} {
+        set route_report $build_dir/5_eco_trim_drc.rpt
+    }
+}
+
 # Repair only what fails
 if {$setup_slack < 0 || $hold_slack < 0} {
     source $env(FLOW_DIR)/common/port_buffers.tcl
@@ -84,7 +93,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     read_sdc $env(SDC)
     report_parasitic_annotation
     puts [format "after repair: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
-} elseif {[llength [set route_violations [route_violation_nets $build_dir/5_route_drc.rpt]]]} {
+} elseif {[llength [set route_violations [route_violation_nets $route_report]]]} {
     # Route again where the detailed route left violations
     # The nets named at each violation lose their wires and are routed
     # again with the rest held as they are.

@@ -178,8 +178,17 @@ add_pdn_stripe -grid core -layer M6 -width $strap_width -pitch $strap_pitch -net
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
+
+# Feed the register files from dense M5 straps
+# Each register file draws about 11 mA through its M4 supply rails, and the
+# core straps, one pair every 5.4 um, left one or two cuts a rail. Straps of
+# each net every 1.92 um put four on every macro, each with a V4 cut on
+# every rail and a V5 array under every M6 strap.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid macros -layer M5 -width $env(MACRO_STRAP_WIDTH) -spacing $env(MACRO_STRAP_SPACING) \
+    -pitch $env(MACRO_STRAP_PITCH) -offset $env(MACRO_STRAP_OFFSET)
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 pdngen
 
 # Find the M6 straps that pins must clear
