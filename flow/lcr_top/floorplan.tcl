@@ -138,12 +138,11 @@ tapcell -distance $env(TAP_DISTANCE) -tapcell_master $env(TAP_CELL) -endcap_mast
     -halo_width_x $env(SLICE_HALO) -halo_width_y $env(SLICE_HALO)
 
 # Build the power grid
-# M3 straps join the short rows of the edge bands to the bands above and
-# below, so that no via stack blocks the traversal wires on M4 and M6 there.
-# They stay inside the edge bands, because M3 straps under an M7 strap stop
-# every M2 to M7 via stack. M7 straps stay out of the edge bands, cross the
-# slices and take their M6 supply pins, and M8 and M9 carry the supply over
-# the die.
+# M7 straps cross the slices and take their M6 supply pins, and M8 and M9
+# carry the supply over the die. Each edge band has one M7 strap a net, fed
+# by every M8 strap, and M3 straps that join its short rows. The band's M7
+# straps sit between the M3 straps, because an M3 strap under an M7 strap
+# stops the M2 to M7 via stacks.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -159,6 +158,12 @@ set m7_offset [expr {$edge + 2.0}]
 set m7_pairs [expr {int(($die_width - 2 * $m7_offset - 5.4 - 0.544) / 10.8) + 1}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset $m7_offset \
     -number_of_straps $m7_pairs
+foreach band_left [list 0 [expr {$die_width - $edge}]] {
+    set strap_centre [expr {$band_left + $env(BAND_STRAP_OFFSET)}]
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $edge -nets VDD -offset $strap_centre -number_of_straps 1
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $edge -nets VSS \
+        -offset [expr {$strap_centre + 0.544 + $env(BAND_STRAP_SPACING)}] -number_of_straps 1
+}
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
@@ -170,6 +175,97 @@ define_pdn_grid -name slices -voltage_domains CORE -macro -cells [$slice_master 
     -halo [lrepeat 4 $env(SLICE_HALO)]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 pdngen
+
+# Thin the via stacks of the edge bands
+# A stack from an M2 rail to a band's M7 strap blocks the M4 and M6 tracks
+# at its own place, where traversal wires run level with their slice pins.
+# Over the slices' height one stack a net is kept in every BAND_VIA_PITCH,
+# on the rail farthest from any traversal pin, and the M3 straps carry the
+# current of the rows between. The pitch is derived in the specification's
+# power section.
+set traversal_y {}
+foreach name [array names slice] {
+    foreach iterm [$slice($name) getITerms] {
+        if {![string match trav_* [[$iterm getMTerm] getName]]} continue
+        set box [$iterm getBBox]
+        lappend traversal_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+}
+set traversal_y [lsort -integer -unique $traversal_y]
+proc pin_clearance {y} {
+    global traversal_y
+    set low 0
+    set high [expr {[llength $traversal_y] - 1}]
+    while {$low < $high} {
+        set middle [expr {($low + $high) / 2}]
+        if {[lindex $traversal_y $middle] < $y} { set low [expr {$middle + 1}] } else { set high $middle }
+    }
+    set best 1000000000
+    foreach index [list [expr {$low - 1}] $low] {
+        if {$index >= 0 && $index < [llength $traversal_y]} {
+            set best [expr {min($best, abs([lindex $traversal_y $index] - $y))}]
+        }
+    }
+    return $best
+}
+set band_spans {}
+foreach band_left [list 0 [expr {$die_width - $edge}]] {
+    set strap_centre [expr {$band_left + $env(BAND_STRAP_OFFSET)}]
+    foreach centre [list $strap_centre [expr {$strap_centre + 0.544 + $env(BAND_STRAP_SPACING)}]] {
+        lappend band_spans [list [expr {round(($centre - 0.272) * $dbu)}] [expr {round(($centre + 0.272) * $dbu)}]]
+    }
+}
+set thin_low [expr {round($env(SOUTH_BAND) * $dbu)}]
+set thin_high [expr {round(($die_height - $env(NORTH_BAND)) * $dbu)}]
+set via_pitch [expr {round($env(BAND_VIA_PITCH) * $dbu)}]
+set kept 0
+set removed 0
+foreach net_name {VDD VSS} {
+    set stacks {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                if {[$box getBlockVia] eq "NULL"} continue
+                set layer [[[$box getBlockVia] getBottomLayer] getName]
+                if {$layer ni {M2 M3 M4 M5 M6}} continue
+            } else {
+                set layer [[$box getTechLayer] getName]
+                if {$layer ni {M3 M4 M5 M6} || [$box getDY] > 200} continue
+            }
+            set x [$box xCenter]
+            set y [$box yCenter]
+            if {$y < $thin_low || $y > $thin_high} continue
+            foreach span $band_spans {
+                if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
+                    dict lappend stacks [list [lindex $span 0] $y] $box
+                }
+            }
+        }
+    }
+    set windows {}
+    dict for {place boxes} $stacks {
+        lassign $place band y
+        dict lappend windows [list $band [expr {($y - $thin_low) / $via_pitch}]] $y
+    }
+    dict for {window rails} $windows {
+        set band [lindex $window 0]
+        set best_y [lindex $rails 0]
+        foreach y $rails {
+            if {[pin_clearance $y] > [pin_clearance $best_y]} { set best_y $y }
+        }
+        foreach y $rails {
+            if {$y == $best_y} {
+                incr kept
+                continue
+            }
+            foreach box [dict get $stacks [list $band $y]] {
+                odb::dbSBox_destroy $box
+            }
+            incr removed
+        }
+    }
+}
+puts "edge band via stacks: $kept kept, $removed removed, one a net every $env(BAND_VIA_PITCH) um"
 
 # Find the M7 straps that north and south pins must clear
 set m7_straps {}

@@ -56,6 +56,9 @@ lcr_top_LATE_SDC := constraints/lcr_top_flow.sdc
 # floorplan, scan and placement
 lcr_top_SETTINGS := \
   EDGE_BAND=5 \
+  BAND_STRAP_OFFSET=1.125 \
+  BAND_STRAP_SPACING=1.616 \
+  BAND_VIA_PITCH=5.4 \
   NORTH_BAND=14 \
   SOUTH_BAND=10 \
   SPINE_WIDTH=40 \
