@@ -18,3 +18,4 @@ PNR_HOOK_FILES := $(wildcard $(PNR_HOOKS)/*.tcl)
 include tools/eqcheck.mk
 include tools/sim.mk
 include tools/scan.mk
+include tools/ir.mk
