@@ -25,8 +25,8 @@ Levels and names
    ============= ======================================================== ==============
    Level         Contents                                                 Instances
    ============= ======================================================== ==============
-   ``lcr_slice`` intake, prefix sum, crossbar, retire path, refill merge,  ``u_slice_nw``,
-                 ray pool, result queue, ring station, registers           ``u_slice_sw``,
+   ``lcr_slice`` intake, prefix sum, crossbar, retire path, refill merge, ``u_slice_nw``,
+                 ray pool, result queue, ring station, registers          ``u_slice_sw``,
                                                                           ``u_slice_ne``,
                                                                           ``u_slice_se``
    ``lcr_top``   spine (port stage, stations, ring registers, resets),    one
@@ -240,18 +240,24 @@ Floorplan
 The die is a rectangle about twice as tall as wide, fixed at RTL freeze from
 56% slice utilization.
 
-.. table:: Die bands
+.. table:: Die bands as placed (runs slice-f5 and top-f7)
 
    ==================== ========== ===================== ===========
    Band, west to east   Width (um) Band, north to south  Height (um)
    ==================== ========== ===================== ===========
-   edge band            5          north band            14
-   west slices          103        north slices          250
-   spine                40         channel               8
-   east slices          103        south slices          250
-   edge band            5          south band            10
-   die                  256        die                   532
+   edge band            5.022      north band            14.118
+   west slices          100.980    north slices          250.020
+   spine                39.960     channel               7.896
+   east slices          100.980    south slices          250.020
+   edge band            5.022      south band            10.116
+   die                  251.964    die                   532.170
    ==================== ========== ===================== ===========
+
+The floorplan sets the edge bands to 5 um, the spine to 40 um, the channel to
+8 um, the north band to 14 um and the south band to 10 um. It rounds the die
+up to whole sites and rows, and it moves each slice copy to the nearest site
+and up by at most 0.4 um so that the copy's pins meet the top's tracks, which
+gives the figures above.
 
 The slice is drawn as the north-west copy, with its outer edge to the west.
 
