@@ -14,6 +14,7 @@ LATE_STAGES := cts grt route eco final
 include tools/tools.mk
 include flow/common/platform.mk
 include flow/lcr_slice/config.mk
+include flow/views.mk
 ifneq ($(wildcard flow/lcr_top/rules.mk),)
 include flow/lcr_top/rules.mk
 endif
