@@ -1,18 +1,4 @@
-# Flat timing across both levels, one mode and one corner a session
-#
-# Reads the top's and the slice's netlists and extracted parasitics as the
-# full sign-off runs of the two levels wrote them, links the top with every
-# slice copy in full, and times the top's constraints of the mode. Reports
-# setup and hold at the corner, and the clock insertion and skew at every
-# register and macro clock pin of both levels: per slice copy, for the
-# top's own registers, and per macro group (copy, macro type and clock pin).
-#
-# Environment: FLAT_MODE (func or shift), FLAT_CORNER (SS, TT or FF),
-# FLAT_LIBS (the cell libraries of the corner), MACRO_LIBS, SLICE_RUN and
-# TOP_RUN (the sign-off output folders), FLAT_OUT (report folder),
-# INSERTION_LIMIT and SKEW_LIMIT in ps.
-# Prints one PASS or FAIL line per judged figure; any missing input, or a
-# figure that cannot be read, is a FAIL.
+# Flat timing of both levels
 
 set mode $env(FLAT_MODE)
 set corner $env(FLAT_CORNER)
@@ -112,7 +98,25 @@ proc rise_middle {pin} {
     list [expr {($early + $late) / 2.0}] $late
 }
 
+# Sum up a set of sinks: count, min, mean and max midpoint, latest arrival and skew
+proc spread {middles lates} {
+    set count [llength $middles]
+    set low [tcl::mathfunc::min {*}$middles]
+    set high [tcl::mathfunc::max {*}$middles]
+    set mean [expr {[tcl::mathop::+ {*}$middles] / $count}]
+    list $count $low $mean $high [tcl::mathfunc::max {*}$lates] [expr {$high - $low}]
+}
+
+proc table_row {kind name figures unread} {
+    global table
+    lassign $figures count low mean high late skew
+    say [format "%-50s %6d %8.1f %8.1f %8.1f %8.1f %8.1f" $name $count $low $mean $high $late $skew]
+    puts $table [join [list $kind $name $count {*}[lmap value [lrange $figures 1 end] {format %.1f $value}] $unread] \t]
+}
+
 if {$mode eq "func"} {
+    set clock_table $out_dir/${mode}_${corner}_clock.tsv
+    file delete $clock_table
     set groups {}
     set sinks [all_registers -rise_clock clk -edge_triggered -clock_pins]
     foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeregfile_*"] {
@@ -131,6 +135,9 @@ if {$mode eq "func"} {
         set cell [$pin instance]
         set name [get_full_name $cell]
         set owner top
+        if {[regexp {^u_spine[./]} $name]} {
+            set owner spine
+        }
         foreach slice $slices {
             if {[string match $slice/* $name]} {
                 set owner $slice
@@ -150,15 +157,28 @@ if {$mode eq "func"} {
             set group "$owner registers"
         }
         dict lappend groups $group $pin
+        dict set owner_of $group $owner
     }
     if {![dict size $groups]} {
         judge clock_sinks 0 "no clock pins found"
     }
+
+    # Write the clock table by group, by slice and spine, and for both levels
+    set table [open $clock_table.new w]
+    puts $table "# flat clock table of lcr_top, mode $mode, corner $corner"
+    puts $table "# netlists $top_netlist $slice_netlist"
+    puts $table "# parasitics $top_spef $slice_spef"
+    puts $table "# limits insertion $env(INSERTION_LIMIT) skew $env(SKEW_LIMIT)"
+    puts $table [join {kind name count min mean max late skew unread} \t]
+    set owner_middles {}
+    set owner_lates {}
+    set owner_unread {}
     set all_middles {}
     set all_lates {}
-    set format "%-50s %6s %8s %8s %8s %8s"
-    say [format $format "clk sinks" count min mean max late]
+    set all_unread 0
+    say [format "%-50s %6s %8s %8s %8s %8s %8s" "clk sinks" count min mean max late skew]
     foreach group [lsort [dict keys $groups]] {
+        set owner [dict get $owner_of $group]
         set middles {}
         set lates {}
         set unread 0
@@ -174,21 +194,31 @@ if {$mode eq "func"} {
         if {$unread} {
             judge "arrivals $group" 0 "$unread clock pins without a rising clk arrival"
         }
+        dict incr owner_unread $owner $unread
+        incr all_unread $unread
         if {![llength $middles]} continue
+        dict lappend owner_middles $owner {*}$middles
+        dict lappend owner_lates $owner {*}$lates
         lappend all_middles {*}$middles
         lappend all_lates {*}$lates
-        say [format $format $group [llength $middles] [format %.1f [tcl::mathfunc::min {*}$middles]] \
-            [format %.1f [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]] \
-            [format %.1f [tcl::mathfunc::max {*}$middles]] [format %.1f [tcl::mathfunc::max {*}$lates]]]
+        table_row group $group [spread $middles $lates] $unread
+    }
+    foreach owner [lsort [dict keys $owner_middles]] {
+        table_row scope "$owner all" [spread [dict get $owner_middles $owner] [dict get $owner_lates $owner]] \
+            [dict get $owner_unread $owner]
     }
     if {[llength $all_middles]} {
-        set insertion [tcl::mathfunc::max {*}$all_lates]
-        set skew [expr {[tcl::mathfunc::max {*}$all_middles] - [tcl::mathfunc::min {*}$all_middles]}]
+        set figures [spread $all_middles $all_lates]
+        table_row total "both levels" $figures $all_unread
+        lassign $figures count - - - insertion skew
         judge "insertion $corner" [expr {$insertion <= $env(INSERTION_LIMIT)}] \
-            [format "latest clk arrival %.1f ps at %d pins, limit %s ps" $insertion [llength $all_lates] $env(INSERTION_LIMIT)]
+            [format "latest clk arrival %.1f ps at %d pins, limit %s ps" $insertion $count $env(INSERTION_LIMIT)]
         judge "skew $corner" [expr {$skew <= $env(SKEW_LIMIT)}] \
             [format "clk arrivals spread %.1f ps across both levels, limit %s ps" $skew $env(SKEW_LIMIT)]
     }
+    close $table
+    file rename -force $clock_table.new $clock_table
+    say "clock table: $clock_table"
 }
 
 say "flat timing $mode $corner: $failures failed"
