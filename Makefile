@@ -188,10 +188,12 @@ ci:
 	tests/run_ci.sh
 
 # Sign-off of both levels and the project's own checks beside it
-# The slice runs whole first, then the top, one at a time. Flat timing,
-# the clock report, the target scripts and the IR drop of both levels read
-# what those runs wrote. Every step runs even if an earlier one fails, and
-# the target fails if any did.
+# The flow first builds both levels to their final layouts (the slice, its
+# views, then the top), so that a clean checkout signs off what it builds.
+# The slice's sign-off runs whole first, then the top's, one at a time.
+# Flat timing, the clock report, the target scripts, the constraint gaps and
+# the IR drop of both levels read what those runs wrote. Every step runs
+# even if an earlier one fails, and the target fails if any did.
 SIGNOFF_DIR := $(BUILD)/signoff
 FLAT_DIR := $(BUILD)/flat
 FLAT_CASES := func:SS func:TT func:FF shift:SS shift:TT shift:FF
@@ -221,7 +223,8 @@ check-targets-final:
 
 signoff:
 	@failed=0; \
-	for step in signoff-lcr_slice signoff-lcr_top flat-timing check-targets-final ir-both-levels; do \
+	for step in final check-routed signoff-lcr_slice signoff-lcr_top flat-timing check-targets-final \
+	    check-constraints ir-both-levels; do \
 	  echo "== $$step"; $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "== $$step FAILED"; }; \
 	done; \
 	echo "signoff steps failed: $$failed"; [ $$failed -eq 0 ]

@@ -6,9 +6,6 @@ cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
 
-# Take the top's slice views from the placed slice, because CI runs the
-# flow through placement at every level.
-export lcr_slice_ABSTRACT_DB=build/lcr_slice/3_place.odb
 log_dir=build/ci
 mkdir -p "$log_dir"
 passed=0
@@ -45,8 +42,11 @@ done
 # the register-file models must catch a read and a write of one row
 step xcheck make xcheck xcheck-bad collision-bad THREADS="$threads"
 
-# Flow at full size, as far as it goes
-step flow make place THREADS="$threads"
+# Flow at full size to the final layout of each level, the top on the
+# routed slice's views, with the router's violations and the slack checked
+step flow make final THREADS="$threads"
+step routed make check-routed check-routed-bad
+step constraints make check-constraints
 
 # Scan shift through every chain of each placed level, and the bad case
 step scan make scan-sim scan-sim-bad THREADS="$threads"
@@ -60,8 +60,8 @@ done
 # Floorplan and scan plan, with the bad case that must fail
 step floorplan make check-floorplan THREADS="$threads"
 
-# Last netlist of the flow against the RTL
-step equivalence make eqcheck THREADS="$threads"
+# Final netlist of each level against the RTL
+step equivalence make eqcheck lcr_slice_EQ_STAGE=final lcr_top_EQ_STAGE=final THREADS="$threads"
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -52,10 +52,12 @@ puts [format "routed slack: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slac
 
 # Take out hold buffers that the extracted wires do not need
 set route_report $build_dir/5_route_drc.rpt
+set last_route_report $route_report
 if {[info exists env(HOLD_TRIM_MARGIN)]} {
     source $env(FLOW_DIR)/common/hold_trim.tcl
     if {[llength $removed]} {
         set route_report $build_dir/5_eco_trim_drc.rpt
+        set last_route_report $route_report
     }
 }
 
@@ -83,6 +85,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
             -top_routing_layer $env(MAX_ROUTING_LAYER) -droute_end_iter 64 -verbose 1
     }
     unset_dont_touch $port_cells
+    set last_route_report $build_dir/5_eco_drc.rpt
     filler_placement [split $env(FILL_CELLS) ,]
     global_connect
     extract_parasitics -ext_model_file $env(RC_RULES)
@@ -107,6 +110,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     }
     detailed_route -output_drc $build_dir/5_eco_drc.rpt -bottom_routing_layer $env(MIN_ROUTING_LAYER) \
         -top_routing_layer $env(MAX_ROUTING_LAYER) -droute_end_iter 64 -verbose 1
+    set last_route_report $build_dir/5_eco_drc.rpt
     filler_placement [split $env(FILL_CELLS) ,]
     global_connect
     extract_parasitics -ext_model_file $env(RC_RULES)
@@ -119,6 +123,12 @@ if {$setup_slack < 0 || $hold_slack < 0} {
 } else {
     puts "nothing to repair"
 }
+
+# Keep the violation report of the last detailed route
+if {![file exists $last_route_report]} {
+    error "the last detailed route left no violation report at $last_route_report"
+}
+file copy -force $last_route_report $build_dir/5_eco_last_drc.rpt
 
 # Save
 write_db $build_dir/5_eco.odb

@@ -37,6 +37,12 @@ report_checks -path_delay min -corner fast -format slack_only
 report_checks -path_delay min -corner slow -format slack_only
 report_checks -path_delay max -corner fast -format slack_only
 report_tns
+
+# Write the worst slacks for the routed checks
+set summary [open $build_dir/6_final_slack.txt w]
+puts $summary [format "setup_ps %.1f" [sta::worst_slack -max]]
+puts $summary [format "hold_ps %.1f" [sta::worst_slack -min]]
+close $summary
 report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build_dir/6_final_timing.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $build_dir/6_final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/6_final_limits.rpt

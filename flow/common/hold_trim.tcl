@@ -5,7 +5,8 @@
 # at FF behind two or three hold buffers each. Every chain of hold buffers is
 # timed here on the extracted wires, at both corners, and buffers are taken
 # out while the worst path through the chain keeps HOLD_TRIM_MARGIN at each.
-# Their wires are then routed again.
+# Their wires are then routed again. Chains on paths to output ports stay,
+# because the top adds its own clock variation to their hold at its pins.
 
 proc hold_pin {cell direction} {
     return [get_pins -of_objects $cell -filter "direction == $direction"]
@@ -57,7 +58,7 @@ foreach chain $chains {
     set fits 1
     foreach corner {fast slow} {
         set path_end [find_timing_paths -through $end_pin -path_delay min -corner $corner -group_path_count 1]
-        if {![llength $path_end]} {
+        if {![llength $path_end] || [$path_end is_output_delay]} {
             set fits 0
             break
         }

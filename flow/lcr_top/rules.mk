@@ -135,3 +135,52 @@ TARGET_STAGE ?= 3_place
 check-targets: check-targets-lcr_slice check-targets-lcr_top
 check-targets-lcr_slice check-targets-lcr_top: check-targets-%:
 	@env $($*_ENV) HOLD_BUFFER_NAMES='hold*' CHECK_DB='$(BUILD)/$*/$(TARGET_STAGE).odb' $(PNR_RUN) tests/check_targets.tcl
+
+# routed checks
+# Router violations after the last detailed route fail, and so does a
+# negative slack without a pending row. The bad case must fail.
+ROUTED_BAD := $(BUILD)/routed_bad
+.PHONY: check-routed check-routed-bad
+check-routed:
+	@failed=0; for level in $(LEVELS); do \
+	  $(PYTHON_EXE) tests/check_routed.py $$level --build $(BUILD) || failed=1; \
+	done; [ $$failed -eq 0 ]
+
+check-routed-bad:
+	@rm -rf $(ROUTED_BAD) && mkdir -p $(ROUTED_BAD)/lcr_bad
+	@printf 'violation type: Short\n    srcs: net:n1 net:n2\n' > $(ROUTED_BAD)/lcr_bad/5_eco_last_drc.rpt
+	@printf 'setup_ps -5.0\nhold_ps 2.0\n' > $(ROUTED_BAD)/lcr_bad/6_final_slack.txt
+	@if $(PYTHON_EXE) tests/check_routed.py lcr_bad --build $(ROUTED_BAD); then \
+	  echo "check-routed-bad: a router violation and an unlisted negative slack passed"; exit 1; \
+	else echo "check-routed-bad: the bad level failed, as it must"; fi
+
+# constraint gaps of each level's final layout in both modes
+# Each mode is read in a session of its own, since constraints read later
+# add to those already read. This stands in for the sign-off audit of the top's constraints, which did
+# not finish within its time-out. The bad case drops one input delay.
+lcr_slice_ASYNC_PORTS := rst_n ring_rst_n slice_id[0] slice_id[1]
+lcr_top_ASYNC_PORTS := rst_n ring_rst_n
+CONSTRAINT_CHECK_ENV = FLOW_DIR=flow
+lcr_slice_CHECK_VIEWS = MACRO_LEFS='$(lcr_slice_MACRO_LEFS)' MACRO_LIBS='$(lcr_slice_MACRO_LIBS)' MACRO_FAST_LIBS='$(lcr_slice_MACRO_FAST_LIBS)'
+lcr_top_CHECK_VIEWS = MACRO_LEFS='$(lcr_top_MACRO_LEFS)' MACRO_LIBS='$(lcr_top_MACRO_LIBS)' MACRO_FAST_LIBS='$(lcr_top_MACRO_FAST_LIBS)'
+.PHONY: check-constraints check-constraints-lcr_slice check-constraints-lcr_top check-constraints-bad
+check-constraints: check-constraints-lcr_slice check-constraints-lcr_top check-constraints-bad
+check-constraints-lcr_slice check-constraints-lcr_top: check-constraints-%:
+	@failed=0; for mode in func shift; do \
+	  env $(KIT_ENV) $(CORNER_ENV) $($*_CHECK_VIEWS) $(CONSTRAINT_CHECK_ENV) CHECK_MODES=$$mode LEVEL=$* \
+	    CHECK_ASYNC_PORTS='$($*_ASYNC_PORTS)' CHECK_DB=$(BUILD)/$*/6_final.odb CHECK_SPEF=$(BUILD)/$*/6_final.spef \
+	    $(PNR_RUN) tests/check_constraints.tcl 2>&1 | grep -E "^(constraint|PASS|FAIL|Error|      )"; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || failed=1; \
+	done; [ $$failed -eq 0 ]
+
+check-constraints-bad:
+	@mkdir -p $(BUILD)/constraints_bad
+	@echo 'unset_input_delay -clock [get_clocks clk] [get_ports {trav_in_record[0]}]' > $(BUILD)/constraints_bad/drop.tcl
+	@if env $(KIT_ENV) $(CORNER_ENV) $(lcr_slice_CHECK_VIEWS) $(CONSTRAINT_CHECK_ENV) LEVEL=lcr_slice CHECK_MODES=func \
+	    CHECK_ASYNC_PORTS='$(lcr_slice_ASYNC_PORTS)' CHECK_EXTRA=$(BUILD)/constraints_bad/drop.tcl \
+	    CHECK_DB=$(BUILD)/lcr_slice/6_final.odb CHECK_SPEF=$(BUILD)/lcr_slice/6_final.spef \
+	    $(PNR_RUN) tests/check_constraints.tcl > $(BUILD)/constraints_bad/check.log 2>&1; then \
+	  echo "check-constraints-bad: a dropped input delay passed"; exit 1; \
+	elif grep -q '^Error' $(BUILD)/constraints_bad/check.log || ! grep -q 'trav_in_record\[0\]' $(BUILD)/constraints_bad/check.log; then \
+	  grep -m3 -E '^(Error|FAIL)' $(BUILD)/constraints_bad/check.log; echo "check-constraints-bad: failed for another reason"; exit 1; \
+	else grep -m1 'trav_in_record\[0\]' $(BUILD)/constraints_bad/check.log; echo "check-constraints-bad: the dropped delay failed, as it must"; fi
