@@ -290,6 +290,84 @@ Power
 Static IR drop is at most 3% per rail, shared as 1% inside the slice and 2%
 at the top, with 1.4 mW for each ``fakeregfile_128x64`` and 0.9 mW for each
 ``fakeregfile_64x64``. The macros of one slice add 8 x 1.4 + 8 x 0.9 = 18.4 mW.
+The register files' Liberty adds 1.345 pJ for every edge on ``rclk`` and
+``wclk``, about 6.5 mW each at 1.2 GHz, so that the 16 register files draw
+about 124 mW of the slice's 164 mW (sign-off power of run slice-f5, TT). That
+is about 11 mA a register file at 0.7 V.
+
+Slice grid
+~~~~~~~~~~
+
+The slice takes its supply on M6 straps, 0.288 um wide, one a net every
+5.4 um. Standard-cell rows get M5 straps of 0.12 um, one pair every 5.4 um,
+with stacks down to the M2 rails. A register file has its supply rails on
+M4 across its full 8.36 um width, and those straps met each rail only once or
+twice, so that its 11 mA passed through one or two V4 cuts (11.8 ohm each) a
+rail. The drop of run slice-f5 (1.66% on VDD) sat at the register files of
+column one.
+
+Over each register file a grid of its own carries M5 straps of 0.312 um,
+one a net every 1.92 um (VDD and VSS 0.96 um apart), joined to every M4 rail
+below and to every M6 strap above. Four straps a net then cross each
+register file, so that each rail has four V4 cuts and each strap an M6 feed
+at most 2.7 um away. The table gives the current's path a net and register
+file, with the kit's resistances.
+
+.. table:: Register-file feed, one net
+
+   ======================================== ============ ============
+   Part                                     Count        Resistance
+   ======================================== ============ ============
+   V5 arrays from the M6 straps             about 20     0.25 ohm
+   M5 strap, at most 2.7 um of 0.312 um     4 in         0.10 ohm
+   V4 cuts onto the M4 rails                about 76     0.16 ohm
+   ======================================== ============ ============
+
+With about 0.5 ohm a net, 11 mA drops about 5.5 mV (0.8%). The estimate of
+the floorplan (router's solver, TT, activity 0.2) gave 0.42% on VDD and 0.84%
+on VSS at the register files, against 1.97% and 4.48% with the core straps
+alone (slice floorplans of runs slice-f5 and slice-f6).
+
+Top grid
+~~~~~~~~
+
+The top has M1 and M2 rails, M7 straps of 0.544 um in pairs every 10.8 um
+over the spine and the slices, where they take the slices' M6 straps, and
+M8 and M9 straps of 1.6 um every 21.6 um over the die. The edge bands hold
+the traversal port buffers and their hold buffers, about 3.3 mW a band in run
+top-f7, that is 4.7 mA a net spread over 508 um (9.3 uA per um). Their rows
+reached the grid only through M3 straps of 0.09 um (7.3 ohm per um) from the
+north and south bands, which left 51.8% of drop on VDD and 99.0% on VSS.
+
+Each edge band now has one M7 strap a net, fed by every M8 strap, and a via
+stack from the M2 rails up to it every 5.4 um a net. The M3 straps join the
+rows between stacks. A stack blocks the M4 and M6 tracks at its own place,
+where the traversal wires run level with their slice pins. A slice has
+4,160 traversal pins over its 250 um, 2,584 on M4 and 1,576 on M6, so in
+5.4 um the wires take 56 of 112 M4 tracks and 34 of 84 M6 tracks. A stack
+takes one or two tracks of each layer at each strap, and it is put on the
+rail farthest from any traversal pin of its 5.4 um.
+
+.. table:: Edge-band drop a net, stack every 5.4 um
+
+   ================================================= ==========
+   Part                                              Drop
+   ================================================= ==========
+   M7 strap between M8 feeds, 21.6 um               0.4 mV
+   via stack, 50 uA through about 10 ohm            0.5 mV
+   M3 straps between stacks, 2.7 um                 0.1 mV
+   M2 and M1 rails to the row's end                 0.2 mV
+   total                                             1.2 mV
+   ================================================= ==========
+
+That is about 0.2% of the 2% share, so the pitch is set by the tracks a
+stack takes rather than by the current. The whole unit was estimated with
+four slices at 164 mW each and the top's own cells (router's solver, TT,
+activity 0.2, run top-f8): the top's cells drop at most 0.87% on VDD and
+1.40% on VSS, in the spine next to the slices. The solver gives each slice's
+current at a single point at the slice's centre, which reads 1.32% and 2.24%
+there. That figure includes the slice's own M6 straps, which the slice's
+1% share already covers, so it is an upper bound and not the top's part.
 
 Size
 ----
