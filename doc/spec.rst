@@ -110,12 +110,12 @@ the unit.
 
 .. table:: Memories of one slice
 
-   ====== ============= ======================== ========== =====================
-   Store  Banks         Macro pair per bank      Records    Wrapper
-   ====== ============= ======================== ========== =====================
+   ====== ============= ========================== ========== =====================
+   Store  Banks         Macro pair per bank        Records    Wrapper
+   ====== ============= ========================== ========== =====================
    pool   4 x 128 rows  2 x ``fakeregfile_128x64`` 512 fresh  ``lcr_pool_bank``
    queue  4 x 64 rows   2 x ``fakeregfile_64x64``  256 hits   ``lcr_queue_bank``
-   ====== ============= ======================== ========== =====================
+   ====== ============= ========================== ========== =====================
 
 Record ``i`` is in bank ``i mod 4``, bits 63:0 in one macro and 127:64 in the
 other. The write mask is tied high. The wrappers hold the read and write
