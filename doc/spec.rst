@@ -350,15 +350,15 @@ rail farthest from any traversal pin of its 5.4 um.
 
 .. table:: Edge-band drop a net, stack every 5.4 um
 
-   ================================================= ==========
-   Part                                              Drop
-   ================================================= ==========
-   M7 strap between M8 feeds, 21.6 um               0.4 mV
-   via stack, 50 uA through about 10 ohm            0.5 mV
-   M3 straps between stacks, 2.7 um                 0.1 mV
-   M2 and M1 rails to the row's end                 0.2 mV
-   total                                             1.2 mV
-   ================================================= ==========
+   ============================================= ==========
+   Part                                          Drop
+   ============================================= ==========
+   M7 strap between M8 feeds, 21.6 um            0.4 mV
+   via stack, 50 uA through about 10 ohm         0.5 mV
+   M3 straps between stacks, 2.7 um              0.1 mV
+   M2 and M1 rails to the row's end              0.2 mV
+   total                                         1.2 mV
+   ============================================= ==========
 
 That is about 0.2% of the 2% share, so the pitch is set by the tracks a
 stack takes rather than by the current. The whole unit was estimated with
