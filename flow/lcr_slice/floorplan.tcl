@@ -166,6 +166,16 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
+
+# Feed the rows beside the macro columns
+# A core strap that crosses a column is dropped along its full height, which
+# left the rows west of column one 5 um from the nearest strap; a macro
+# clock buffer at its top edge dropped 1.08% on VDD in run slice-f6. A pair
+# of straps beside each column's outer side serves those rows.
+foreach strap_x [list [expr {$column_x(0) - $env(COLUMN_STRAP_GAP)}] \
+        [expr {$column_x(1) + $macro_width + $env(COLUMN_STRAP_GAP) - 0.312}]] {
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $strap_x -number_of_straps 1
+}
 set strap_pitch 5.4
 set strap_width 0.288
 set vdd_straps [expr {int(($height - 2.0) / $strap_pitch) + 1}]
