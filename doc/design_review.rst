@@ -54,7 +54,8 @@ named by their plusargs, as in the testbench's run list.
      - medium
      - A slot whose ray_id is all ones is idle and is never forwarded or
        written.
-     - ``test=partial``
+     - ``test=partial``, and ``test=idle_slot`` of the slice bench
+       (idle records at the slice's own issue pins)
    * - R6
      - A scan swap turns the reset synchronizer into a flop without a clear,
        so the ports accept transfers after reset.

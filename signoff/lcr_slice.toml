@@ -18,6 +18,12 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
+# idle issue slots at the slice's own pins, which the spine never forwards
+[[extra_bench]]
+top = "lcr_slice_tb"
+files = ["model/lcr_model.sv", "tb/lcr_bench_pkg.sv", "tb/lcr_slice_tb.sv"]
+plusargs = ["+test=idle_slot +seed=12"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lcr_slice_func.sdc"]
