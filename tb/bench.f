@@ -24,3 +24,4 @@ tb/cells/asap7_cell_models.sv
 model/lcr_model.sv
 tb/lcr_bench_pkg.sv
 tb/lcr_top_tb.sv
+tb/lcr_gate_checks.sv
