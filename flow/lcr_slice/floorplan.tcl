@@ -171,9 +171,14 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 # A core strap that crosses a column is dropped along its full height, which
 # left the rows west of column one 5 um from the nearest strap; a macro
 # clock buffer at its top edge dropped 1.08% on VDD in run slice-f6. A pair
-# of straps beside each column's outer side serves those rows.
-foreach strap_x [list [expr {$column_x(0) - $env(COLUMN_STRAP_GAP)}] \
-        [expr {$column_x(1) + $macro_width + $env(COLUMN_STRAP_GAP) - 0.312}]] {
+# of straps on each side of each column serves those rows, where the macro
+# clock buffers sit.
+set column_straps {}
+foreach column {0 1} {
+    lappend column_straps [expr {$column_x($column) - $env(COLUMN_STRAP_GAP)}] \
+        [expr {$column_x($column) + $macro_width + $env(COLUMN_STRAP_GAP) - 0.312}]
+}
+foreach strap_x $column_straps {
     add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $strap_x -number_of_straps 1
 }
 set strap_pitch 5.4
