@@ -6,6 +6,9 @@ cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
 
+# The flow repeats exactly only at the thread count of the committed runs
+flow_threads=4
+
 log_dir=build/ci
 mkdir -p "$log_dir"
 passed=0
@@ -44,7 +47,7 @@ step xcheck make xcheck xcheck-bad collision-bad THREADS="$threads"
 
 # Flow at full size to the final layout of each level, the top on the
 # routed slice's views, with the router's violations and the slack checked
-step flow make final THREADS="$threads"
+step flow make final THREADS="$flow_threads"
 step routed make check-routed check-routed-bad
 step constraints make check-constraints
 
