@@ -112,3 +112,12 @@ clock-report-bad:
 	else \
 	  cat $(VIEWS_DIR)/bad_clock/check.log; echo "FAIL: the bad case failed for another reason"; exit 1; \
 	fi
+
+# Pictures of the routed levels for the documents, 900 pixels tall
+.PHONY: doc-images
+doc-images: $(BUILD)/lcr_slice/6_final.odb $(BUILD)/lcr_top/6_final.odb
+	@env $(lcr_slice_ENV) IMAGE_DEF='$(BUILD)/lcr_slice/6_final.def' IMAGE_PNG=doc/images/lcr_slice_routed.png \
+	  IMAGE_RESOLUTION=0.278 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/image.tcl > $(BUILD)/doc_image_slice.log 2>&1
+	@env $(lcr_top_ENV) IMAGE_DEF='$(BUILD)/lcr_top/6_final.def' IMAGE_PNG=doc/images/lcr_top_routed.png \
+	  IMAGE_RESOLUTION=0.592 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/image.tcl > $(BUILD)/doc_image_top.log 2>&1
+	@file doc/images/lcr_slice_routed.png doc/images/lcr_top_routed.png

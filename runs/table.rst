@@ -57,4 +57,11 @@ same name gives the cause and the fix where a run decided something.
    top-r7   lcr_top   detailed route -98.6     -77,481   -1.0      0        0     5,731      top-route
    top-e7   lcr_top   routed repair  -14.8     -9,458.9  +7.1      0        0     5,749      top-route
    top-f7   lcr_top   final          -14.8     -9,458.9  +7.1      0        0     5,749      top-signoff
+   slice-f6 lcr_slice final          +31.6     0.0       +6.2      0        0     9,634      closure-grids-and-hold
+   top-f8   lcr_top   final          0.0       0.0       +6.0      0        0     6,535      closure-grids-and-hold
+   slice-f7 lcr_slice routed repair  +28.9     0.0       +1.2      0        0     not read   closure-grids-and-hold
+   slice-c8 lcr_slice clock tree     +7.1      0.0       +5.5      not run  —     9,699      closure-grids-and-hold
+   slice-r8 lcr_slice detailed route -7.2      -70.4     +4.2      0        0     9,797      closure-grids-and-hold
+   slice-f8 lcr_slice final          +17.0     0.0       +4.5      0        0     9,722      closure-grids-and-hold
+   top-f9   lcr_top   final          -8.0      -3,041.2  +5.2      0        0     6,063      closure-grids-and-hold
    ======== ========= ============== ========= ========= ========= ======== ===== ========== ==================

@@ -8,4 +8,4 @@ foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
 read_def $env(IMAGE_DEF)
 
 # Draw the whole block
-save_image -resolution 0.1 $env(IMAGE_PNG)
+save_image -resolution [expr {[info exists env(IMAGE_RESOLUTION)] ? $env(IMAGE_RESOLUTION) : 0.1}] $env(IMAGE_PNG)
