@@ -3,7 +3,7 @@ Slice sign-off of run slice-f8
 
 ``signoff run signoff/lcr_slice.toml -j 8 --record`` in full on the final
 layout of run slice-f8, the GDS that the top of run top-f9 merges. The run
-took 68 minutes and wrote the slice's row to ``runs/signoff.csv``. Excerpt
+took 73 minutes and wrote the slice's row to ``runs/signoff.csv``. Excerpt
 of its verdicts:
 
 .. code-block:: text
