@@ -66,6 +66,21 @@ counts each level's cell area, which is 1.5 times larger in a slice than at
 the top. The trim of input chains was kept because it closes the top's
 setup, and the top's hold-buffer share stays a listed miss.
 
+Top-f9, on the views of slice-f8, misses setup by 8.0 ps after routed repair
+(TNS -3.0 ns) and holds 10.86% of its cell area in hold buffers. Its worst
+path shows the two deep trees:
+
+.. code-block:: text
+
+   Startpoint: trav3_in_record[1906] (input port clocked by clk)
+   Endpoint: u_slice_se (rising edge-triggered flip-flop clocked by clk)
+                         512.5  512.5   clock network delay (propagated)
+                         540.0 1052.5 v input external delay
+                    8.5   20.2 1075.7 v input7852/Y (BUFx3_ASAP7_75t_L)
+                         195.3 1028.3   clock network delay (propagated)
+                          64.4 1067.7   library setup time
+                                 -8.0   slack (VIOLATED)
+
 Clock tree of the top
 ---------------------
 
