@@ -45,13 +45,15 @@ output ports stay.
 
 .. table:: Hold trim in the routed repair stage
 
-   ============== ============ =========== ============ =========== =============
-   Run            Chains       Taken out   Setup (ps)   Hold (ps)   Hold buffers
-   ============== ============ =========== ============ =========== =============
-   slice-f5 copy  8,207        3,193       +2.5 to +16.5 +3.0 to +4.8 not read
-   slice-f6       8,390        3,186       +27.5 to +31.6 +0.6 to +6.2 6.39%
-   slice-f8       not read     not read    +5.3 to +17.0 +3.7 to +4.5 6.92%
-   ============== ============ =========== ============ =========== =============
+   ============== ======= ========= ================ ============== =============
+   Run            Chains  Taken out Setup (ps)       Hold (ps)      Hold buffers
+   ============== ======= ========= ================ ============== =============
+   slice-f5 copy  8,207   3,193     +2.5 to +16.5    +3.0 to +4.8   not read
+   slice-f6       8,390   3,186     +27.5 to +31.6   +0.6 to +6.2   6.39%
+   slice-f8       8,311   2,605     +5.3 to +17.0    +3.7 to +4.5   6.92%
+   ============== ======= ========= ================ ============== =============
+
+Setup and hold are before the trim and after the stage, on extracted wires.
 
 The hold cells that the trim takes off the traversal inputs come back at
 the top. Top-f8, on the views of slice-f6, met setup in the flow (0.0 ps
