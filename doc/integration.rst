@@ -8,9 +8,10 @@ the core to its north edge, and clocks, resets, test controls, the
 configuration ring and the scan chains to its south edge. The ports and
 their behaviour are given in the Dodger-LCR interface.
 
-The unit is not signed off. Every measured figure below names the run that
-made it. Runs slice-f5 and top-f7 are the latest full layouts of the slice
-and the top.
+Runs slice-f8 and top-f9 are the final layouts of the slice and the top, and
+the top of top-f9 merges the GDS of slice-f8. The slice is signed off in
+slice-f8. The top is not signed off. Every measured figure below names the
+run that made it.
 
 Outline and pins
 ----------------
@@ -21,7 +22,7 @@ each layer the pins stand two tracks apart (0.096 um on M4 and M5, 0.128 um
 on M6 and M7), and the slots of the two layers of an edge are merged in
 order.
 
-.. table:: Pins by edge (run top-f7)
+.. table:: Pins by edge (run top-f9)
 
    ====== ================================================ ======== ====== =================================
    Edge   Ports                                            Layers   Pins   Span (um)
@@ -56,7 +57,7 @@ The south edge carries, from west to east, scan chains 0 to 33 (each
 beside its ``ring_out``), the control pins below, the spine's chains 68 to
 72, ring bits 8 to 15 and chains 34 to 67.
 
-.. table:: Control pins on the south edge (run top-f7)
+.. table:: Control pins on the south edge (run top-f9)
 
    ============== ======== =========
    Pin            x (um)   Layer
@@ -73,10 +74,10 @@ Slices, keep-outs and channels
 ------------------------------
 
 The four slices are the same hardened block, 100.980 x 250.020 um (run
-slice-f5), placed so that each outer edge faces its traversal pipeline and
+slice-f8), placed so that each outer edge faces its traversal pipeline and
 each inner edge faces the spine.
 
-.. table:: Slice copies (run top-f7)
+.. table:: Slice copies (run top-f9)
 
    ============== ============ =========== ================== ==========
    Instance       ``slice_id`` Orientation Lower left (um)    Outer edge
@@ -89,7 +90,7 @@ each inner edge faces the spine.
 
 Both levels put their M6 tracks 20 nm above the origin instead of the kit's
 16 nm. With that offset every copy, flipped or not, lands its M4 and M6 pins
-on the top's tracks (0 nm off in top-f7).
+on the top's tracks (0 nm off in top-f9).
 
 Inside the die you will find these reserved areas:
 
@@ -119,7 +120,7 @@ Connect your grid to the top's M9 straps. The supply pins in the layout also
 list the ends of the M1 and M2 rails and of the M8 straps at the die edge,
 which are not meant for connection.
 
-.. table:: Supply pins (runs slice-f5 and top-f7)
+.. table:: Supply pins (runs slice-f8 and top-f9)
 
    ============= ===== ====================== =============== ========= ===========================
    Level         Layer Direction              Straps          Width     Centres (um)
@@ -136,6 +137,20 @@ top grid. The top joins them with vertical M7 straps (0.544 um wide, one
 every 5.4 um with the nets alternating) that cross the slices, and M8 straps
 (1.6 um wide, 21.6 um pitch) run east to west between M7 and the M9 pins.
 
+Each edge band has one more M7 strap a net (0.544 um wide, full height), fed
+by every M8 strap. Via stacks from the M2 rails reach it every 5.4 um a net,
+and M3 straps join the rows between the stacks. A stack blocks the M4 and M6
+tracks at its own place, so it is placed on the rail farthest from any
+traversal pin in its 5.4 um. The top of top-f9 keeps 380 such stacks.
+
+Inside a slice, M5 straps (0.12 um wide, one pair every 5.4 um) carry the
+supply from the M6 straps down to the rows. Each register file has a grid of
+its own, M5 straps 0.312 um wide with one a net every 1.92 um, which joins
+every M4 rail of the macro to the M6 straps above it. A further pair of M5
+straps on each side of each macro column feeds the rows beside the columns,
+where the macro clock buffers are placed. The specification derives both
+grids in its section Power.
+
 Static IR drop is limited to 3% of the supply per rail for the unit as a
 whole. The slice's grid takes 1% of it and the top's own grid 2%. The
 unit's analysis puts ideal supplies on its M9 pins, so the drop of your grid
@@ -143,23 +158,29 @@ up to those pins comes on top of the 3%.
 
 .. table:: Static IR drop per rail
 
-   ======================= ====== ============ ============ ========
+   ======================= ====== ============ ============ ================
    Grid                    Share  VDD          VSS          Run
-   ======================= ====== ============ ============ ========
-   slice                   1%     1.66%        1.63%        slice-f5
-   top                     2%     51.8%        99.0%        top-f7
-   both levels, worst sum  3%     53.5%        100.6%       slice-f5, top-f7
-   ======================= ====== ============ ============ ========
+   ======================= ====== ============ ============ ================
+   slice                   1%     0.74%        0.78%        slice-f8
+   top                     2%     2.32%        2.25%        top-f9
+   both levels, worst sum  3%     3.05%        3.03%        slice-f8, top-f9
+   ======================= ====== ============ ============ ================
 
-All three are open misses. The grids of both levels are being reworked to
-close them, so the strap counts, positions and widths above describe runs
-slice-f5 and top-f7 only, and the final runs will give the grid and its
-drop for sign-off.
+The slice meets its share. The top misses its 2%, and the sum misses 3% by
+0.05 and 0.03 points. The top's worst points lie at the centres of the
+south-east slice (VDD) and the north-east slice (VSS), because the analysis
+puts each slice's whole current at one point at its centre. That figure
+therefore contains the drop in the slice's own M6 straps, which the slice's
+share already covers, and is an upper bound on the top's part. At the top's
+own cells the same analysis gives at most 1.59% on VDD and 1.33% on VSS. A
+top analysis that spreads each slice's current over its own grid was not
+run, so the true drop of both levels together was not measured.
 
-A slice draws 164.2 mW at TT on the testbench workload, 124.0 mW of it in
-its register files (run slice-f5). The top's own cells draw 24.9 mW (run
-top-f7). The whole unit, four slices and the top, comes to about 682 mW by
-that sum. It was not measured as one.
+A slice draws 165.1 mW at TT on the testbench workload, 124.0 mW of it in
+its register files (run slice-f8). The top's own cells draw 25.6 mW (run
+top-f9). The top's sign-off counts each slice with the 165.1 mW of its own
+run and so comes to 686.0 mW for the whole unit (run top-f9). The unit was
+not analysed flat as one.
 
 Clocks
 ------
@@ -181,22 +202,22 @@ margin. ``clk`` runs as a trunk from the pin up the spine to the die centre,
 where it branches to the spine's registers and to the four slice clock pins
 at mid-height of each inner edge.
 
-.. table:: ``clk`` from the unit's pin, both levels flat (``make flat-timing`` on runs slice-f5 and top-f7)
+.. table:: ``clk`` from the unit's pin, both levels flat (``make flat-timing`` on runs slice-f8 and top-f9)
 
    ====== ============================ ============
-   Corner Latest arrival, 53,431 pins  Spread
+   Corner Latest arrival, 53,367 pins  Spread
    ====== ============================ ============
-   SS     484.1 ps                     46.6 ps
-   TT     372.2 ps                     38.7 ps
-   FF     309.3 ps                     37.3 ps
+   SS     548.7 ps                     73.8 ps
+   TT     417.3 ps                     55.8 ps
+   FF     343.3 ps                     46.8 ps
    ====== ============================ ============
 
 The limits are 640 ps of insertion to every flop and macro clock pin and
 120 ps of spread across both levels.
 
 The port budgets count from the mean clock arrival at the spine's registers.
-In top-f7 that mean lies 431.7 ps after the ``clk`` pin at SS and 266.4 ps
-at FF, and the spine's ``ring_clk`` registers lie 270.1 ps and 169.1 ps after
+In top-f9 that mean lies 479.9 ps after the ``clk`` pin at SS and 294.6 ps
+at FF, and the spine's ``ring_clk`` registers lie 280.1 ps and 175.9 ps after
 the ``ring_clk`` pin. Any difference between the clock arrival at your
 registers and these means adds to or takes from the outside budgets.
 
@@ -257,9 +278,11 @@ with no top flop on it. No chain mixes clocks.
    72                                   spine        ``ring_clk`` 34       no
    ==================================== ============ ============ ======== ===========
 
-The longest chain is 1,291 flops. In top-f7 the ``shift`` mode meets setup
-with 958.8 ps to spare at SS and hold with 7.0 ps at FF, and flat timing of
-both levels meets in ``shift`` at every corner (hold 1.6 ps at FF).
+The longest chain is 1,291 flops. The scan stitching of slice-f8 and
+top-f9 gives the same chain lengths. In top-f9 the ``shift`` mode meets
+setup with 958.6 ps to spare at SS and hold with 6.0 ps at FF, and flat
+timing of both levels meets in ``shift`` at every corner (hold 3.7 ps at FF,
+runs slice-f8 and top-f9).
 
 Port budgets
 ------------
@@ -274,9 +297,9 @@ output must not change before it. Every input is driven by a
 
 In the table each cell gives the minimum and the maximum in ps. The top's
 budgets are the limits that the sign-off holds. The slice's are derived from
-them. The slice minimum columns give the current constraints. They do not
-yet credit the top's own delay on the shortest paths into a slice, and may
-change before sign-off.
+them. The slice minimum columns give the constraints that slice-f8 was
+signed off with. They do not credit the top's own delay on the shortest
+paths into a slice.
 
 .. list-table:: Port budgets (min / max, ps)
    :header-rows: 1
@@ -369,9 +392,12 @@ is low. No hold check applies to the resets or to ``slice_id``.
 
 Each slice budget is the top's budget at its own pin plus the top's share of
 the path, so that the two levels add up to one period. Both levels count from
-their own register mean. The top's tree brings each slice's ``clk`` pin
-270 ps ahead of the spine's register mean at SS, which is the slice's own
-mean insertion (270.1 ps in slice-f5), so that the two references meet.
+their own register mean. The top's tree is set to bring each slice's
+``clk`` pin 270 ps ahead of the spine's register mean at SS, which was the
+slice's own mean insertion in slice-f5 (270.1 ps), so that the two
+references meet. In top-f9 the slice pins lie 247.1 to 270.1 ps ahead, and
+the mean insertion of slice-f8 is 280.1 ps, so the slice registers come 10
+to 33 ps after the spine's at SS.
 
 - Traversal. The top adds its port buffer and about 5 um of wire in the edge
   band, 29 ps at SS for a ``BUFx4`` into the slice's port buffer, or 35 ps
@@ -390,21 +416,36 @@ mean insertion (270.1 ps in slice-f5), so that the two references meet.
   ps. The other slice budgets stay as in ``func``, because they do not follow
   the period.
 
+Note that the slice's routed repair now trims its own hold buffers. On the
+extracted wires it takes buffers out of each hold chain as long as the worst
+path through the chain keeps 6 ps of hold slack at SS and FF, and it leaves
+the chains on paths to output ports alone. The slice's own hold budget on
+the traversal inputs is unchanged, but the top times those paths from its
+own register mean under its own clock variation, so more of their hold delay
+now has to be added by the top, in its edge bands. In top-f9 the
+top holds 10,448 hold buffers (658.7 um2, 10.86% of its cell area) against
+3,398 (4.54%) in top-f7, and the limit is 7%. The slice holds 6.92% in
+slice-f8. The run record Power grids and hold trim, section Hold trim, gives
+the runs that led here.
+
 .. table:: Port timing against these budgets
 
    ========================= ============================================== =================
    Check                     Result                                         Run
    ========================= ============================================== =================
-   slice, both modes         setup +3.8 ps at SS, hold +2.5 ps at FF        slice-f5
-   top on the slice views    ``func`` setup -21.7 ps at SS on traversal     top-f7
-                             inputs into the slices (2,026 of 19,301
-                             endpoints, TNS -19.1 ns), +71.0 ps at TT and
-                             +118.4 ps at FF. Hold +7.0 ps at FF. ``shift``
+   slice, both modes         setup +20.4 ps at SS, hold +3.8 ps at FF       slice-f8
+   top on the slice views    ``func`` setup -13.6 ps at SS on traversal     top-f9
+                             inputs into the slices (2,676 of 19,301
+                             endpoints, TNS -11.75 ns), +75.7 ps at TT and
+                             +119.2 ps at FF. Hold +6.2 ps at FF. ``shift``
                              meets.
-   both levels flat          ``func`` setup -6.9 ps at SS on traversal      slice-f5, top-f7
-                             inputs, hold -1.7 ps at FF on issue inputs
-                             into the spine. TT and ``shift`` meet.
+   both levels flat          ``func`` setup -2.9 ps at SS on traversal      slice-f8, top-f9
+                             inputs into the slices (TNS -282.4 ps), hold
+                             +1.8 ps at FF. TT and ``shift`` meet.
    ========================= ============================================== =================
+
+The flow's own timing of top-f9 read -8.0 ps of setup after routed repair
+(TNS -3.0 ns) and +5.2 ps of hold. The table gives the sign-off's figures.
 
 Flat, the budgets count from the mean of every register of both levels, not
 from the spine's alone, so port paths read differently there than on the
@@ -422,9 +463,9 @@ derate, so the top reads it too.
 These figures rest on the typical view and are estimates:
 
 - every slack of the slice, the top and flat timing, at SS, TT and FF,
-- the macro clock pins' place against the register mean (9.2 to 21.4 ps
-  ahead at SS in slice-f5, against the specification's at most 20 ps) and the hold
-  buffers on the macro inputs,
+- the macro clock pins' place against the register mean (13.3 to 27.6 ps
+  ahead at SS in slice-f8, against the specification's at most 20 ps) and
+  the hold buffers on the macro inputs,
 - the clock arrival and spread at the 32 macro clock pins of each slice,
 - the power figures, whose register-file part is the typical Liberty power
   plus 1.4 mW for each ``fakeregfile_128x64`` and 0.9 mW for each
@@ -439,7 +480,7 @@ What is not measured
 
 - The register files at any corner but typical. The 10% derate stands in
   for them and has not been checked against corner views.
-- The unit's power as one. The 682 mW above is a sum of the two levels.
+- The unit's power as one. The 686.0 mW above is a sum of the two levels.
 - Dynamic IR drop and electromigration. Only static drop with ideal supplies
   at the pins was analysed.
 - Antenna rules, which the kit does not have.
@@ -450,7 +491,15 @@ What is not measured
   the unit's pins.
 
 The sign-off also reports DRC markers in rules that stock blocks break too
-(40,260 in slice-f5 and 239,547 in top-f7). Beyond those, both levels are
-DRC and LVS clean. The top's constraint audit ran past its time-out in
-top-f7 and was not judged. The sign-off's pending list gives every open miss
-with its figure.
+(44,199 in slice-f8 and 261,321 in top-f9), which are not judged. Beyond
+those, the slice is DRC clean. The top's deck found 1,902 markers of rule
+M4.W.3 (a vertical M4 wire whose width is an even multiple of the minimum
+width), which stock blocks do not have, the first at x 78.10 um, y 93.67 um
+over the south-west slice. The deck ran on 281 of the top's 1,404 windows,
+so the count for the whole die was not measured. Both levels are LVS clean,
+and at the top the slices are traced to their pins only.
+
+In all, the top's sign-off of top-f9 fails on IR drop and DRC and leaves
+its setup miss open. Its constraint audit (the sdc, exceptions, clocks and
+constrained checks) did not finish within 180 minutes on top-f7 and was left
+out of the top-f9 run, so the top's constraints were not judged by it.
