@@ -14,10 +14,10 @@ LATE_STAGES := cts grt route eco final
 include tools/tools.mk
 include flow/common/platform.mk
 include flow/lcr_slice/config.mk
-include flow/views.mk
 ifneq ($(wildcard flow/lcr_top/rules.mk),)
 include flow/lcr_top/rules.mk
 endif
+include flow/views.mk
 
 # Environment of every stage script
 KIT_ENV = \
