@@ -206,6 +206,56 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 pdngen
 
+# Trim the M4 pads of the register-file rail vias
+# Rule M4.W.3 forbids a horizontal M4 shape whose height is an even multiple
+# of the 24 nm minimum width. The vias from the M5 macro straps down to the
+# register files' M4 rails take the rails' 96 nm height for their M4 pads,
+# and the register files' own layouts draw no M4 there, so each pad stood
+# alone at 96 nm. Each such via is replaced by a copy whose M4 pad is 24 nm
+# lower, centred on the rail: 72 nm, three times the minimum, which still
+# encloses the 24 nm cuts by 24 nm above and below.
+set trimmed_vias [dict create]
+set trimmed 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            set via [$box getBlockVia]
+            if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M4"} continue
+            set pad_height 0
+            foreach via_box [$via getBoxes] {
+                if {[[$via_box getTechLayer] getName] eq "M4"} { set pad_height [$via_box getDY] }
+            }
+            set min_width [expr {round(0.024 * $dbu)}]
+            if {$pad_height % (2 * $min_width) != 0} continue
+            set name [$via getName]
+            if {![dict exists $trimmed_vias $name]} {
+                set copy [odb::dbVia_create $block ${name}_trimmed]
+                foreach via_box [$via getBoxes] {
+                    set layer [$via_box getTechLayer]
+                    set y_low [$via_box yMin]
+                    set y_high [$via_box yMax]
+                    if {[$layer getName] eq "M4"} {
+                        set y_low [expr {$y_low + $min_width / 2}]
+                        set y_high [expr {$y_high - $min_width / 2}]
+                    }
+                    odb::dbBox_create $copy $layer [$via_box xMin] $y_low [$via_box xMax] $y_high
+                }
+                dict set trimmed_vias $name $copy
+            }
+            lassign [$box getViaXY] x y
+            set shape [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire [dict get $trimmed_vias $name] $x $y $shape
+            incr trimmed
+        }
+    }
+}
+puts "register-file rail vias trimmed: $trimmed, of [dict size $trimmed_vias] kinds"
+if {!$trimmed} {
+    error "no register-file rail via found to trim"
+}
+
 # Find the M6 straps that pins must clear
 set straps {}
 foreach net_name {VDD VSS} {
