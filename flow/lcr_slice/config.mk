@@ -30,6 +30,11 @@ lcr_slice_SETTINGS := \
   PLACE_DENSITY=0.70
 
 # clock tree, hold repair and routing
+# The register files' clock pins are aimed at the register mean itself
+# (MACRO_CLOCK_LEAD=0). Aimed 10 ps ahead, they stood 2.7 to 16.6 ps ahead
+# at SS after the tree and 13.3 to 27.6 ps ahead in the final report of run
+# slice-f8, against the plan's 20 ps: routing moves the register mean about
+# 10 ps later than the macro tree.
 lcr_slice_LATE_SETTINGS := \
   MIN_CLOCK_LAYER=M5 \
   CLOCK_WIRE_LAYER=M5 \
@@ -40,7 +45,7 @@ lcr_slice_LATE_SETTINGS := \
   CTS_CLUSTER_DIAMETER=15 \
   MACRO_CLOCK_PINS=rclk,wclk \
   MACRO_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L \
-  MACRO_CLOCK_LEAD=10 \
+  MACRO_CLOCK_LEAD=0 \
   MACRO_CLOCK_REACH=120 \
   MACRO_CLOCK_TRIES=8 \
   MACRO_CLOCK_SIZES=BUFx2_ASAP7_75t_L,BUFx3_ASAP7_75t_L,BUFx4f_ASAP7_75t_L,BUFx6f_ASAP7_75t_L,BUFx8_ASAP7_75t_L,BUFx10_ASAP7_75t_L,BUFx12f_ASAP7_75t_L,BUFx16f_ASAP7_75t_L \
