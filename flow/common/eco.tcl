@@ -55,7 +55,7 @@ set route_report $build_dir/5_route_drc.rpt
 set last_route_report $route_report
 if {[info exists env(HOLD_TRIM_MARGIN)]} {
     source $env(FLOW_DIR)/common/hold_trim.tcl
-    if {[llength $removed]} {
+    if {[llength $removed] || [llength $swapped]} {
         set route_report $build_dir/5_eco_trim_drc.rpt
         set last_route_report $route_report
     }

@@ -46,13 +46,16 @@ foreach cell $hold_cells {
 }
 puts "hold trim: [llength $hold_cells] hold buffers in [llength $chains] chains"
 
-# Choose the buffers to take out
+# Time the chains
 # Each buffer's delay at a corner is read off the worst path through the
-# chain's end, and the longest delays go first.
+# chain's end.
 set margin [expr {$env(HOLD_TRIM_MARGIN) * 1e-12}]
 set removed {}
+set swapped {}
 set kept_pins {}
 set timed 0
+set usable {}
+set observed [dict create]
 foreach chain $chains {
     set end_pin [hold_pin [get_cells [lindex $chain end]] output]
     set fits 1
@@ -62,7 +65,7 @@ foreach chain $chains {
             set fits 0
             break
         }
-        set room($corner) [expr {[$path_end slack] - $margin}]
+        set room($chain,$corner) [expr {[$path_end slack] - $margin}]
         set arrival [dict create]
         foreach point [$path_end points] {
             dict set arrival [get_full_name [$point pin]] [$point arrival]
@@ -76,19 +79,59 @@ foreach chain $chains {
                 break
             }
             set delay($name,$corner) [expr {[dict get $arrival $y] - [dict get $arrival $a]}]
+            dict lappend observed [list [get_property $cell ref_name] $corner] $delay($name,$corner)
         }
     }
     incr timed
-    if {!$fits || $room(fast) <= 0 || $room(slow) <= 0} continue
+    if {$fits} {
+        lappend usable $chain
+    }
+}
+
+# Shortest delay of each hold cell at each corner
+# A cell put in for a larger one is counted at the shortest delay that any
+# cell of its kind shows here, so that the hold slack it leaves is at least
+# the one reckoned.
+set fastest [dict create]
+dict for {key delays} $observed {
+    dict set fastest $key [lindex [lsort -real $delays] 0]
+}
+set smaller_cells [dict create]
+set hold_masters [split $env(HOLD_CELLS) ,]
+for {set i 0} {$i < [llength $hold_masters]} {incr i} {
+    dict set smaller_cells [lindex $hold_masters $i] [lreverse [lrange $hold_masters 0 [expr {$i - 1}]]]
+}
+
+# Choose the buffers to take out, then the ones to make smaller
+# The longest delays go first. A buffer that does not fit the room whole is
+# replaced by a smaller hold cell where the delay it gives up fits, since
+# whole cells left 15 to 20 ps of hold slack at FF on the slice's traversal
+# inputs in run slice-f9.
+foreach chain $usable {
     set order [lsort -real -decreasing -index 1 [lmap name $chain {list $name $delay($name,fast)}]]
     set taken 0
     foreach entry $order {
         set name [lindex $entry 0]
-        if {$delay($name,fast) <= $room(fast) && $delay($name,slow) <= $room(slow)} {
-            set room(fast) [expr {$room(fast) - $delay($name,fast)}]
-            set room(slow) [expr {$room(slow) - $delay($name,slow)}]
+        if {$delay($name,fast) <= $room($chain,fast) && $delay($name,slow) <= $room($chain,slow)} {
+            set room($chain,fast) [expr {$room($chain,fast) - $delay($name,fast)}]
+            set room($chain,slow) [expr {$room($chain,slow) - $delay($name,slow)}]
             lappend removed $name
             incr taken
+            continue
+        }
+        set master [get_property [get_cells $name] ref_name]
+        if {![dict exists $smaller_cells $master]} continue
+        foreach smaller [dict get $smaller_cells $master] {
+            if {![dict exists $fastest [list $smaller fast]] || ![dict exists $fastest [list $smaller slow]]} continue
+            set saved_fast [expr {$delay($name,fast) - [dict get $fastest [list $smaller fast]]}]
+            set saved_slow [expr {$delay($name,slow) - [dict get $fastest [list $smaller slow]]}]
+            if {$saved_fast > 0 && $saved_fast <= $room($chain,fast) && $saved_slow <= $room($chain,slow)} {
+                set room($chain,fast) [expr {$room($chain,fast) - $saved_fast}]
+                set room($chain,slow) [expr {$room($chain,slow) - $saved_slow}]
+                lappend swapped [list $name $smaller]
+                incr taken
+                break
+            }
         }
     }
     if {!$taken} continue
@@ -105,15 +148,26 @@ foreach chain $chains {
         lappend kept_pins [get_full_name [hold_pin [get_cells $name] output]]
     }
 }
-puts "hold trim: $timed chains timed, [llength $removed] buffers to take out with $env(HOLD_TRIM_MARGIN) ps kept"
+puts "hold trim: $timed chains timed, [llength $removed] buffers to take out and [llength $swapped] to make smaller with $env(HOLD_TRIM_MARGIN) ps kept"
 
 # Take them out and route their nets again
 # remove_buffers with an empty list would strip every buffer, clock tree
 # included, so it runs only with names.
-if {[llength $removed]} {
+if {[llength $removed] || [llength $swapped]} {
     remove_fillers
     global_route -start_incremental
-    remove_buffers [get_cells $removed]
+    if {[llength $removed]} {
+        remove_buffers [get_cells $removed]
+    }
+    # A smaller cell keeps the larger one's origin, so it stays on its sites.
+    set block [ord::get_db_block]
+    foreach swap $swapped {
+        lassign $swap name smaller
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![$inst swapMaster [[ord::get_db] findMaster $smaller]]} {
+            error "hold trim could not make $name a $smaller"
+        }
+    }
     set block [ord::get_db_block]
     set rerouted 0
     set touched {}
