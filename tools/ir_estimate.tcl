@@ -29,11 +29,17 @@ foreach entry $env(IR_BLOCK_POWER) {
 }
 
 # Set layer resistance
-# The kit's script covers M1 to M7. M8 and M9 take the values of the
-# extraction rules, without which the analysis stops.
-source $env(PLATFORM_DIR)/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# Sheet resistance in ohm a square and cut resistance in ohm, as the
+# sign-off's IR run states them for this kit. With the kit's wire script
+# and the extraction rules' M8 and M9 values instead, the top's estimate
+# of run top-f9 read 1.32% on VDD at the slices where sign-off read 2.32%.
+set tech [ord::get_db_tech]
+dict for {layer ohms} {
+    M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8
+    M5 0.463 V5 11.8 M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401
+} {
+    [$tech findLayer $layer] setResistance $ohms
+}
 
 # Solve each rail with every top-layer shape as a source
 set_pdnsim_net_voltage -net VDD -voltage 0.7
