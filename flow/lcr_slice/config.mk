@@ -35,6 +35,11 @@ lcr_slice_SETTINGS := \
 # at SS after the tree and 13.3 to 27.6 ps ahead in the final report of run
 # slice-f8, against the plan's 20 ps: routing moves the register mean about
 # 10 ps later than the macro tree.
+# Hold repair aims at 3 ps (HOLD_MARGIN). Aimed at 1 ps, the flow's final
+# report of slice-f9 read +1.6 ps where sign-off, one corner a session, read
+# -0.03 ps on a register-file write data pin at FF. The hold trim keeps
+# 4 ps (HOLD_TRIM_MARGIN); with 6 ps and the repair at 3 ps, hold buffers
+# took 7.05% of cell area.
 lcr_slice_LATE_SETTINGS := \
   MIN_CLOCK_LAYER=M5 \
   CLOCK_WIRE_LAYER=M5 \
@@ -50,8 +55,8 @@ lcr_slice_LATE_SETTINGS := \
   MACRO_CLOCK_TRIES=8 \
   MACRO_CLOCK_SIZES=BUFx2_ASAP7_75t_L,BUFx3_ASAP7_75t_L,BUFx4f_ASAP7_75t_L,BUFx6f_ASAP7_75t_L,BUFx8_ASAP7_75t_L,BUFx10_ASAP7_75t_L,BUFx12f_ASAP7_75t_L,BUFx16f_ASAP7_75t_L \
   SCAN_ORDER_WINDOW=32 \
-  HOLD_MARGIN=1 \
+  HOLD_MARGIN=3 \
   HOLD_CELLS=HB1xp67_ASAP7_75t_L,HB2xp67_ASAP7_75t_L,HB3xp67_ASAP7_75t_L,HB4xp67_ASAP7_75t_L \
   HOLD_BUFFER_NAMES=hold* \
-  HOLD_TRIM_MARGIN=6 \
+  HOLD_TRIM_MARGIN=4 \
   ROUTING_ADJUSTMENT=0.25
