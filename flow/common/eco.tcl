@@ -124,6 +124,40 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     puts "nothing to repair"
 }
 
+# Trim again after the repair
+# The routed repair of run top-f10 put 8,893 hold buffers on 1,327 endpoints
+# to mend a worst hold slack of -5.2 ps, and its final layout kept 23 ps of
+# hold slack at FF (78 at SS) behind hold buffers on traversal inputs that
+# missed setup. With HOLD_RETRIM set, the chains are timed and trimmed once
+# more on the repaired layout's extracted wires.
+if {[info exists env(HOLD_RETRIM)] && [info exists env(HOLD_TRIM_MARGIN)] && $last_route_report eq "$build_dir/5_eco_drc.rpt"} {
+    source $env(FLOW_DIR)/common/hold_trim.tcl
+    if {[llength $removed] || [llength $swapped]} {
+        set last_route_report $build_dir/5_eco_trim_drc.rpt
+        # The trim's reckoning can leave a few paths short once their wires
+        # are routed again (hold -3.7 ps at the top in run top-f10), so what
+        # fails is repaired once more.
+        if {[sta::worst_slack -min] < 0 || [sta::worst_slack -max] < 0} {
+            source $env(FLOW_DIR)/common/port_buffers.tcl
+            set port_cells [port_buffers]
+            set_dont_touch $port_cells
+            remove_fillers
+            source $env(PNR_HOOKS)/eco.tcl
+            unset_dont_touch $port_cells
+            set last_route_report $build_dir/5_eco_drc.rpt
+            filler_placement [split $env(FILL_CELLS) ,]
+            global_connect
+            extract_parasitics -ext_model_file $env(RC_RULES)
+            write_spef $build_dir/5_eco_out.spef
+            foreach corner {slow fast} {
+                read_spef -corner $corner $build_dir/5_eco_out.spef
+            }
+            read_sdc $env(SDC)
+            puts [format "after the second repair: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+        }
+    }
+}
+
 # Keep the violation report of the last detailed route
 if {![file exists $last_route_report]} {
     error "the last detailed route left no violation report at $last_route_report"
