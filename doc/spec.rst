@@ -332,7 +332,8 @@ Top grid
 ~~~~~~~~
 
 The top has M1 and M2 rails, M7 straps of 0.544 um in pairs every 10.8 um
-over the spine and the slices, where they take the slices' M6 straps, and
+over the spine and every 5.4 um over the slices, where they take the
+slices' M6 straps (below), and
 M8 and M9 straps of 1.6 um every 21.6 um over the die. The edge bands hold
 the traversal port buffers and their hold buffers, about 3.3 mW a band in run
 top-f7, that is 4.7 mA a net spread over 508 um (9.3 uA per um). Their rows
@@ -361,13 +362,37 @@ rail farthest from any traversal pin of its 5.4 um.
    ============================================= ==========
 
 That is about 0.2% of the 2% share, so the pitch is set by the tracks a
-stack takes rather than by the current. The whole unit was estimated with
-four slices at 164 mW each and the top's own cells (router's solver, TT,
-activity 0.2, run top-f8): the top's cells drop at most 0.87% on VDD and
-1.40% on VSS, in the spine next to the slices. The solver gives each slice's
-current at a single point at the slice's centre, which reads 1.32% and 2.24%
-there. That figure includes the slice's own M6 straps, which the slice's
-1% share already covers, so it is an upper bound and not the top's part.
+stack takes rather than by the current.
+
+Over the slices the grid has an M7 strap every 2.7 um, each net in pairs:
+the core grid's pair every 10.8 um and a second pair midway between, from a
+grid of the slices' own that ends at their edges. Sign-off feeds the whole
+unit from the M9 straps and gives each slice its 165 mW (TT) at a single node
+at the slice's centre, so all of a slice's 236 mA reaches that node through
+the M7 straps above it and their V6 cuts onto the slice's M6 pins. With one
+pair every 10.8 um the east slices dropped 2.32% on VDD and 2.25% on VSS in
+the sign-off of run top-f9, above the top's 2%; the top's own cells dropped
+at most 1.59%. Halving the M7 pitch halves the resistance of that last part.
+The estimate at the floorplan (router's solver, TT, the four slices at
+164 mW and the sheet and via resistances that sign-off reports: 0.401 ohm a
+square on M7 to M9, 8.2 ohm a V6 and V7 cut, 6.3 ohm a V8 cut) gives:
+
+.. table:: Drop at the slices' centres, floorplan estimate
+
+   ==================================== ========== ==========
+   M7 over the slices                   VDD        VSS
+   ==================================== ========== ==========
+   one pair every 10.8 um (top-f9)      1.37%      2.32%
+   one pair every 5.4 um                0.59%      1.43%
+   ==================================== ========== ==========
+
+The spine keeps one pair every 10.8 um, because its M7 tracks carry the
+wires between the spine and the north and south slices and global route
+already found its vertical capacity full there in run top-f9. Each added
+strap lies where a pair at 5.4 um would put it and on the core grid's net
+at the same place, so the two grids meet end to end at the slices' edges.
+The slice's own 1% covers its grid below the M6 pins; the 2% here covers
+the path from the M9 straps down to them.
 
 Size
 ----

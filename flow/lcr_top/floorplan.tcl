@@ -171,9 +171,39 @@ add_pdn_connect -grid core -layers {M2 M3}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells [$slice_master getName] \
-    -halo [lrepeat 4 $env(SLICE_HALO)]
-add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+# Double the M7 straps over the slices
+# Sign-off gives each slice its 165 mW at TT at the slice's centre. With one
+# M7 pair every 10.8 um the east slices dropped 2.32% on VDD and 2.25% on VSS
+# in the sign-off of run top-f9, against the top's 2%. Over the slices a grid
+# of their own keeps the core's straps and adds a strap midway between each
+# two, so that one strap stands every 2.7 um, each net in pairs; an estimate
+# at the floorplan with the sign-off's sheet and via resistances put the
+# worst slice at 1.43% (VSS) against 2.32% before (the specification's power
+# section). The spine keeps one pair every 10.8 um, since its M7 tracks carry
+# the wires between the spine and the north and south slices. Each strap
+# stands where the core grid's would, on the same net, so the two grids meet
+# end to end at the slices' edges.
+set column_x0 {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $slice_master} continue
+    dict lappend column_x0 [[$inst getBBox] xMin] [$inst getName]
+}
+set column 0
+dict for {x0 names} $column_x0 {
+    set area_x0 [expr {$x0 / double($dbu)}]
+    define_pdn_grid -name slices_$column -voltage_domains CORE -macro -instances $names \
+        -halo [lrepeat 4 $env(SLICE_HALO)]
+    foreach {net shift} {VDD 0.0 VSS 2.7 VSS 5.4 VDD 8.1} {
+        set centre [expr {$m7_offset + $shift}]
+        while {$centre < $area_x0 + 0.5} { set centre [expr {$centre + 10.8}] }
+        add_pdn_stripe -grid slices_$column -layer M7 -width 0.544 -pitch 10.8 -nets $net \
+            -offset [expr {$centre - $area_x0}]
+    }
+    add_pdn_connect -grid slices_$column -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid slices_$column -layers {M7 M8}
+    incr column
+}
 pdngen
 
 # Thin the via stacks of the edge bands
@@ -268,11 +298,16 @@ foreach net_name {VDD VSS} {
 puts "edge band via stacks: $kept kept, $removed removed, one a net every $env(BAND_VIA_PITCH) um"
 
 # Find the M7 straps that north and south pins must clear
+# Only straps that reach the die's north or south edge count; those over the
+# slices end at the slices' edges.
 set m7_straps {}
+set edge_reach [expr {round($env(SOUTH_BAND) * $dbu)}]
+set north_reach [expr {round(($die_height - $env(NORTH_BAND)) * $dbu)}]
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+            if {[$box yMin] > $edge_reach && [$box yMax] < $north_reach} continue
             lappend m7_straps [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
         }
     }
