@@ -73,18 +73,21 @@ lcr_top_SETTINGS := \
   PLACE_DENSITY=0.60
 
 # clock tree, hold repair and routing
-# Buffers in front of the slices' clk pins bring them MACRO_DELAY_LEAD ahead
-# of the spine's register mean at SS, the slice's own mean insertion there
-# (270.1 ps in its final run, slice-f5), so that the registers of both
-# levels meet.
-# Balanced by the tree builder alone on views without wire parasitics, the
-# slice pins came 188 to 207 ps ahead, so the slice registers came about 70
-# ps after the spine's. Traversal inputs into the slices missed setup by
-# 11 ps in run top-e4, and the top took 14,000 hold buffers (15% of its
-# cell area), which were not traced path by path. The buffers only delay:
-# a pin that the tree puts later than the target stays where it is. A
-# separate tree for the four pins from one root took 143 ps and missed its
-# target by 88 ps.
+# The slices' clock pins leave the register tree before it is built and get
+# a trunk of their own from a root beside the clk port (SLICE_TRUNK). A chain
+# of buffers in front of the register tree (at most REGISTER_DELAY_MAX) holds
+# the spine's registers back to the pins' arrival plus MACRO_DELAY_LEAD, the
+# slice's own mean insertion at SS (270.1 ps in slice-f5), and buffers in
+# front of each pin, of the sizes in MACRO_DELAY_BUFFERS, bring it to that
+# lead. Built with the registers, the pins came 263 to 267 ps from the port
+# and the spine's registers 547 ps in top-f10, whose routed repair left
+# 16,260 hold buffers (15.5% of cell area), mostly on traversal inputs, from
+# 5% of variation over both depths. With the trunk they came 218 and 498 ps,
+# and top-f11 kept 4,918 hold buffers (6.3%).
+# Hold repair aims at 4 ps (HOLD_MARGIN): aimed at 1 ps, the flow read
+# +2.5 ps where sign-off read -0.37 ps at FF on 22 traversal inputs
+# (top-f11). The hold trim keeps 6 ps and runs again after the repair
+# (HOLD_RETRIM).
 lcr_top_LATE_SETTINGS := \
   MIN_CLOCK_LAYER=M5 \
   CLOCK_WIRE_LAYER=M5 \
@@ -94,12 +97,16 @@ lcr_top_LATE_SETTINGS := \
   CTS_CLUSTER_SIZE=24 \
   CTS_CLUSTER_DIAMETER=15 \
   MACRO_DELAY_PINS=clk \
-  MACRO_DELAY_BUFFER=BUFx4f_ASAP7_75t_L \
+  MACRO_DELAY_BUFFERS=BUFx2_ASAP7_75t_L,BUFx3_ASAP7_75t_L,BUFx4f_ASAP7_75t_L,BUFx6f_ASAP7_75t_L,BUFx8_ASAP7_75t_L,BUFx12f_ASAP7_75t_L \
   MACRO_DELAY_LEAD=270 \
   MACRO_DELAY_MAX=4 \
-  HOLD_MARGIN=1 \
+  SLICE_TRUNK=1 \
+  REGISTER_DELAY_MAX=12 \
+  HOLD_MARGIN=4 \
   HOLD_CELLS=HB1xp67_ASAP7_75t_L,HB2xp67_ASAP7_75t_L,HB3xp67_ASAP7_75t_L,HB4xp67_ASAP7_75t_L \
   HOLD_BUFFER_NAMES=hold* \
+  HOLD_TRIM_MARGIN=6 \
+  HOLD_RETRIM=1 \
   ROUTING_ADJUSTMENT=0.25
 
 # The top needs the slice views before synthesis and the floorplan
