@@ -1,8 +1,10 @@
 include = "signoff/lcr_top.limits.toml"
 design = "designs/lcr_top.json"
-# The top's constraint audit ran past the default time-out of 60 minutes
-# at SS in func (full run of top-f7), so every time-out is tripled.
-patience = 3
+# The top's constraint audit traces every port on its own in a whole run
+# (8,923 ports, before and after the exceptions); at SS in func it ran past
+# 180 minutes on the layout of top-f7, while the one in shift ended after
+# about 172, so every time-out is multiplied by six.
+patience = 6
 
 [files]
 synth = "build/lcr_top/1_synth.v"
