@@ -29,7 +29,7 @@ $(VIEWS_DIR)/lcr_slice_%.spef: $(SLICE_VIEWS)/lcr_slice_%.lib
 # top views, one session per corner
 # The slices are macros here, read through their views at the same corner.
 TOP_VIEW_DB ?= $(BUILD)/lcr_top/6_final.odb
-TOP_VIEW_INPUTS := $(TOP_VIEW_DB) flow/common/views.tcl constraints/lcr_top_func.sdc $(SLICE_VIEWS)/lcr_slice.lef
+TOP_VIEW_INPUTS := $(TOP_VIEW_DB) flow/common/views.tcl flow/common/cut_resistance.tcl constraints/lcr_top_func.sdc $(SLICE_VIEWS)/lcr_slice.lef
 TOP_VIEW_ENV = $(KIT_ENV) \
   RC_RULES='$(RC_RULES)' \
   MACRO_LEFS='$(SLICE_VIEWS)/lcr_slice.lef' \

@@ -28,6 +28,7 @@ read_db $build_dir/5_route.odb
 set ::clock_tree_built 1
 read_sdc $env(SDC)
 source $env(PLATFORM_DIR)/setRC.tcl
+source $env(FLOW_DIR)/common/cut_resistance.tcl
 set level_script $env(FLOW_DIR)/$env(LEVEL)/route.tcl
 if {[file exists $level_script]} {
     source $level_script

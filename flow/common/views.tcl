@@ -29,6 +29,7 @@ read_sdc $env(VIEW_SDC)
 rename set_driving_cell {}
 rename set_driving_cell_ignored set_driving_cell
 source $env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] cut_resistance.tcl]
 
 # Extract and read the parasitics back
 # Extraction alone leaves the timer's drivers unannotated in this router.

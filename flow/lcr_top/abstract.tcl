@@ -30,6 +30,7 @@ read_sdc $env(VIEW_SDC)
 rename set_driving_cell {}
 rename set_driving_cell_ignored set_driving_cell
 source $env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] .. common cut_resistance.tcl]
 if {$routed} {
     # Extraction alone leaves the timer's drivers unannotated in this tool,
     # so the parasitics are written and read back before the view is made.
