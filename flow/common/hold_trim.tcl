@@ -66,6 +66,11 @@ foreach chain $chains {
             break
         }
         set room($chain,$corner) [expr {[$path_end slack] - $margin}]
+        # Chains behind an input port keep HOLD_TRIM_PORT_MARGIN, since the
+        # level above adds its own clock variation to their hold at its pins.
+        if {[info exists env(HOLD_TRIM_PORT_MARGIN)] && [[get_property $path_end startpoint] is_top_level_port]} {
+            set room($chain,$corner) [expr {[$path_end slack] - $env(HOLD_TRIM_PORT_MARGIN) * 1e-12}]
+        }
         set arrival [dict create]
         foreach point [$path_end points] {
             dict set arrival [get_full_name [$point pin]] [$point arrival]
