@@ -20,6 +20,7 @@ lcr_slice_SETTINGS := \
   MACRO_STRAP_PITCH=1.92 \
   MACRO_STRAP_OFFSET=0.5 \
   COLUMN_STRAP_GAP=1.4 \
+  ROW_END_STRAP_GAP=0.5 \
   INNER_BAND=10 \
   INNER_BAND_DENSITY=10 \
   TAP_DISTANCE=25 \
@@ -35,11 +36,15 @@ lcr_slice_SETTINGS := \
 # at SS after the tree and 13.3 to 27.6 ps ahead in the final report of run
 # slice-f8, against the plan's 20 ps: routing moves the register mean about
 # 10 ps later than the macro tree.
-# Hold repair aims at 3 ps (HOLD_MARGIN). Aimed at 1 ps, the flow's final
+# Hold repair aims at 2 ps (HOLD_MARGIN). Aimed at 1 ps, the flow's final
 # report of slice-f9 read +1.6 ps where sign-off, one corner a session, read
-# -0.03 ps on a register-file write data pin at FF. The hold trim keeps
-# 4 ps (HOLD_TRIM_MARGIN); with 6 ps and the repair at 3 ps, hold buffers
-# took 7.05% of cell area.
+# -0.03 ps on a register-file write data pin at FF; aimed at 3 ps with the
+# trim at 6 ps, hold buffers took 7.05% of cell area. The hold trim keeps
+# 4 ps (HOLD_TRIM_MARGIN), and 6 ps on chains behind input ports
+# (HOLD_TRIM_PORT_MARGIN), which the top times across its own clock
+# variation: with 4 ps there (slice-f10) the top took 7,597 hold buffers,
+# 9.94% of its cell area (top-f13), against 4,918 and 6.31% on slice-f9's
+# 6 ps; with 10 ps (slice-f11) it missed setup by 20 ps (top-f14).
 lcr_slice_LATE_SETTINGS := \
   MIN_CLOCK_LAYER=M5 \
   CLOCK_WIRE_LAYER=M5 \
@@ -55,8 +60,9 @@ lcr_slice_LATE_SETTINGS := \
   MACRO_CLOCK_TRIES=8 \
   MACRO_CLOCK_SIZES=BUFx2_ASAP7_75t_L,BUFx3_ASAP7_75t_L,BUFx4f_ASAP7_75t_L,BUFx6f_ASAP7_75t_L,BUFx8_ASAP7_75t_L,BUFx10_ASAP7_75t_L,BUFx12f_ASAP7_75t_L,BUFx16f_ASAP7_75t_L \
   SCAN_ORDER_WINDOW=32 \
-  HOLD_MARGIN=3 \
+  HOLD_MARGIN=2 \
   HOLD_CELLS=HB1xp67_ASAP7_75t_L,HB2xp67_ASAP7_75t_L,HB3xp67_ASAP7_75t_L,HB4xp67_ASAP7_75t_L \
   HOLD_BUFFER_NAMES=hold* \
   HOLD_TRIM_MARGIN=4 \
+  HOLD_TRIM_PORT_MARGIN=6 \
   ROUTING_ADJUSTMENT=0.25
