@@ -105,7 +105,10 @@ proc build_slice_trunk {cts_args} {
     # Buffers go one at a time between the port and the register tree's
     # root until the register mean reaches the pins' arrival plus the
     # slices' insertion; each step takes the size that comes nearest.
-    set goal [expr {$pin_mean + $env(MACRO_DELAY_LEAD)}]
+    # The goal lies REGISTER_DELAY_EXTRA beyond that, since the pins' own
+    # buffers, about 14 ps and more each, can only delay them: stopped 1 ps
+    # past the plain goal, top-f14 left its pins 5.8 ps ahead of their target.
+    set goal [expr {$pin_mean + $env(MACRO_DELAY_LEAD) + $env(REGISTER_DELAY_EXTRA)}]
     set loads {}
     foreach iterm [$port_net getITerms] {
         if {[$iterm getInst] ne $root && [$iterm isInputSignal]} {
@@ -132,7 +135,10 @@ proc build_slice_trunk {cts_args} {
             foreach load $loads { $load connect $driver_net }
             odb::dbInst_destroy $buffer
             odb::dbNet_destroy $net
-            if {$best eq "" || abs($after - $goal) < abs([lindex $best 1] - $goal)} {
+            # The pins' own buffers can only delay them, so the last step
+            # takes the size that just reaches the goal.
+            if {$best eq "" || ($after >= $goal && ([lindex $best 1] < $goal || $after < [lindex $best 1]))
+                    || ($after < $goal && [lindex $best 1] < $goal && $after > [lindex $best 1])} {
                 set best [list $master $after]
             }
         }

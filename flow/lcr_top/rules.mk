@@ -10,7 +10,7 @@ SLICE_VIEWS := $(BUILD)/lcr_top/slice_views
 SLICE_VIEW_SDC := constraints/lcr_slice_func.sdc
 SLICE_MACROS := $(foreach macro,$(lcr_slice_MACROS),$(LEF_DIR)/$(macro).lef)
 SLICE_MACRO_LIBS := $(foreach macro,$(lcr_slice_MACROS),$(LIB_DIR)/$(macro).lib)
-SLICE_VIEW_INPUTS := $(lcr_slice_ABSTRACT_DB) flow/lcr_top/abstract.tcl $(sort $(wildcard constraints/lcr_slice_*.sdc))
+SLICE_VIEW_INPUTS := $(lcr_slice_ABSTRACT_DB) flow/lcr_top/abstract.tcl flow/common/cut_resistance.tcl $(sort $(wildcard constraints/lcr_slice_*.sdc))
 SLICE_VIEW_ENV = $(KIT_ENV) \
   MACRO_LEFS='$(SLICE_MACROS)' \
   MACRO_LIBS='$(SLICE_MACRO_LIBS)' \
@@ -84,10 +84,11 @@ lcr_top_SETTINGS := \
 # 16,260 hold buffers (15.5% of cell area), mostly on traversal inputs, from
 # 5% of variation over both depths. With the trunk they came 218 and 498 ps,
 # and top-f11 kept 4,918 hold buffers (6.3%).
-# Hold repair aims at 4 ps (HOLD_MARGIN): aimed at 1 ps, the flow read
-# +2.5 ps where sign-off read -0.37 ps at FF on 22 traversal inputs
-# (top-f11). The hold trim keeps 6 ps and runs again after the repair
-# (HOLD_RETRIM).
+# Hold repair aims at 1 ps (HOLD_MARGIN), with the traversal inputs' minimum
+# 2.5 ps earlier in the layout constraints: the flow read +2.5 ps where
+# sign-off read -0.37 ps at FF on 22 traversal inputs (top-f11), and 4 ps on
+# every path took hold buffers to 13.7% of cell area (top-f12). The hold trim
+# keeps 6 ps and runs again after the repair (HOLD_RETRIM).
 lcr_top_LATE_SETTINGS := \
   MIN_CLOCK_LAYER=M5 \
   CLOCK_WIRE_LAYER=M5 \
@@ -102,7 +103,8 @@ lcr_top_LATE_SETTINGS := \
   MACRO_DELAY_MAX=4 \
   SLICE_TRUNK=1 \
   REGISTER_DELAY_MAX=12 \
-  HOLD_MARGIN=4 \
+  REGISTER_DELAY_EXTRA=15 \
+  HOLD_MARGIN=1 \
   HOLD_CELLS=HB1xp67_ASAP7_75t_L,HB2xp67_ASAP7_75t_L,HB3xp67_ASAP7_75t_L,HB4xp67_ASAP7_75t_L \
   HOLD_BUFFER_NAMES=hold* \
   HOLD_TRIM_MARGIN=6 \
@@ -110,7 +112,8 @@ lcr_top_LATE_SETTINGS := \
   ROUTING_ADJUSTMENT=0.25
 
 # The top needs the slice views before synthesis and the floorplan
-$(BUILD)/lcr_top/1_synth.stamp: $(SLICE_VIEWS)/lcr_slice_slow.lib
+# The synthesis stamp hashes every view, so all are built before it.
+$(BUILD)/lcr_top/1_synth.stamp: $(lcr_top_VIEW_FILES)
 $(BUILD)/lcr_top/2_floorplan.stamp: $(SLICE_VIEWS)/lcr_slice.lef $(SLICE_VIEWS)/lcr_slice_typical.lib $(SLICE_VIEWS)/lcr_slice_fast.lib
 
 # floorplan and scan checks
