@@ -182,7 +182,7 @@ foreach column {0 1} {
 # the nearest core strap; the macro clock leaf buffers that sit at those row
 # ends dropped 1.13% on VSS in the sign-off of run slice-f10. One more pair
 # stands ROW_END_STRAP_GAP inside the rows' ends.
-lappend column_straps [expr {$column_x(0) - $channel - $env(ROW_END_STRAP_GAP) - 0.312}]
+lappend column_straps [expr {$column_x(0) - $env(MACRO_CHANNEL) - $env(ROW_END_STRAP_GAP) - 0.312}]
 foreach strap_x $column_straps {
     add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $strap_x -number_of_straps 1
 }
