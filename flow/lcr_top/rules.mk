@@ -76,10 +76,13 @@ lcr_top_SETTINGS := \
 # The slices' clock pins leave the register tree before it is built and get
 # a trunk of their own from a root beside the clk port (SLICE_TRUNK). A chain
 # of buffers in front of the register tree (at most REGISTER_DELAY_MAX) holds
-# the spine's registers back to the pins' arrival plus MACRO_DELAY_LEAD, the
-# slice's own mean insertion at SS (270.1 ps in slice-f5), and buffers in
-# front of each pin, of the sizes in MACRO_DELAY_BUFFERS, bring it to that
-# lead. Built with the registers, the pins came 263 to 267 ps from the port
+# the spine's registers back to the pins' arrival plus MACRO_DELAY_LEAD, and
+# buffers in front of each pin, of the sizes in MACRO_DELAY_BUFFERS, bring it
+# to that lead. The lead is 255 ps, 15 ps less than the slice's own mean
+# insertion at SS (270.1 ps in slice-f5), so that the slices' registers come
+# 15 ps after the spine's: at 270 ps the traversal inputs missed setup by
+# 10.8 to 11.8 ps at SS in top-f15 with 8.1 ps or more of hold slack at FF
+# left, while the traversal outputs kept 66.8 ps and the hit returns 39.1 ps. Built with the registers, the pins came 263 to 267 ps from the port
 # and the spine's registers 547 ps in top-f10, whose routed repair left
 # 16,260 hold buffers (15.5% of cell area), mostly on traversal inputs, from
 # 5% of variation over both depths. With the trunk they came 218 and 498 ps,
@@ -99,7 +102,7 @@ lcr_top_LATE_SETTINGS := \
   CTS_CLUSTER_DIAMETER=15 \
   MACRO_DELAY_PINS=clk \
   MACRO_DELAY_BUFFERS=BUFx2_ASAP7_75t_L,BUFx3_ASAP7_75t_L,BUFx4f_ASAP7_75t_L,BUFx6f_ASAP7_75t_L,BUFx8_ASAP7_75t_L,BUFx12f_ASAP7_75t_L \
-  MACRO_DELAY_LEAD=270 \
+  MACRO_DELAY_LEAD=255 \
   MACRO_DELAY_MAX=4 \
   SLICE_TRUNK=1 \
   REGISTER_DELAY_MAX=12 \
