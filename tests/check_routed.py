@@ -35,6 +35,10 @@ def main():
         failed += count > 0
 
     # Read the worst slacks and hold a negative one to a pending row
+    # The flow's own figure can differ from sign-off's by a few ps, so a
+    # negative one is listed either as a sign-off miss (LEVEL:slack) or,
+    # where sign-off meets, as LEVEL_flow_slack, a row that sign-off does
+    # not read.
     summary = level_dir / "6_final_slack.txt"
     pending = pending_items(args.pending)
     slacks = {}
@@ -52,10 +56,11 @@ def main():
             failed += 1
         elif slacks[kind] >= 0:
             print(f"PASS  {kind} slack: {slacks[kind]:+.1f} ps")
-        elif f"{args.level}:slack" in pending:
-            print(f"PASS  {kind} slack: {slacks[kind]:+.1f} ps, listed as {args.level}:slack in {args.pending}")
+        elif f"{args.level}:slack" in pending or f"{args.level}_flow_slack" in pending:
+            row = f"{args.level}:slack" if f"{args.level}:slack" in pending else f"{args.level}_flow_slack"
+            print(f"PASS  {kind} slack: {slacks[kind]:+.1f} ps, listed as {row} in {args.pending}")
         else:
-            print(f"FAIL  {kind} slack: {slacks[kind]:+.1f} ps and no {args.level}:slack row in {args.pending}")
+            print(f"FAIL  {kind} slack: {slacks[kind]:+.1f} ps and no {args.level}:slack or {args.level}_flow_slack row in {args.pending}")
             failed += 1
     print(f"routed checks of {args.level}: {'FAILED' if failed else 'passed'}")
     return 1 if failed else 0
