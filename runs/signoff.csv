@@ -3,16 +3,16 @@ lcr_slice,bench_ray_steps_per_cycle,64
 lcr_slice,bench_step_latency_cycles,5
 lcr_slice,bench_workload_end_ns,3995.9
 lcr_slice,bench_workload_start_ns,583.9
-lcr_slice,cell_area_um2,9722.21
+lcr_slice,cell_area_um2,9519.33
 lcr_slice,core_area_um2,25247
 lcr_slice,die_area_um2,25247
 lcr_slice,excepted_endpoints,354
 lcr_slice,exceptions,14
-lcr_slice,hold_slack_ns,0.003773
+lcr_slice,hold_slack_ns,0.002489
 lcr_slice,max_delays_ns,0.833
 lcr_slice,period_ns,0.833
-lcr_slice,power_mw,165.102
-lcr_slice,setup_slack_ns,0.020384
+lcr_slice,power_mw,164.142
+lcr_slice,setup_slack_ns,0.040925
 lcr_slice,synth_cells,43711
 lcr_slice,timed_endpoints,55234
-lcr_slice,wire_length_um,727429
+lcr_slice,wire_length_um,692309
