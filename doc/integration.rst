@@ -8,10 +8,12 @@ the core to its north edge, and clocks, resets, test controls, the
 configuration ring and the scan chains to its south edge. The ports and
 their behaviour are given in the Dodger-LCR interface.
 
-Runs slice-f8 and top-f9 are the final layouts of the slice and the top, and
-the top of top-f9 merges the GDS of slice-f8. The slice is signed off in
-slice-f8. The top is not signed off. Every measured figure below names the
-run that made it.
+Runs slice-f13 and top-f16 are the final layouts of the slice and the top,
+and the top of top-f16 merges the GDS of slice-f13. The slice is signed off
+in slice-f13. The top is not signed off: its sign-off of top-f16 left out the
+constraint audit, which passed on the layout of top-f9 in a run of its own
+(section What is not measured). Every measured figure below names the run
+that made it.
 
 Outline and pins
 ----------------
@@ -22,7 +24,7 @@ each layer the pins stand two tracks apart (0.096 um on M4 and M5, 0.128 um
 on M6 and M7), and the slots of the two layers of an edge are merged in
 order.
 
-.. table:: Pins by edge (run top-f9)
+.. table:: Pins by edge (run top-f16)
 
    ====== ================================================ ======== ====== =================================
    Edge   Ports                                            Layers   Pins   Span (um)
@@ -57,7 +59,7 @@ The south edge carries, from west to east, scan chains 0 to 33 (each
 beside its ``ring_out``), the control pins below, the spine's chains 68 to
 72, ring bits 8 to 15 and chains 34 to 67.
 
-.. table:: Control pins on the south edge (run top-f9)
+.. table:: Control pins on the south edge (run top-f16)
 
    ============== ======== =========
    Pin            x (um)   Layer
@@ -74,10 +76,10 @@ Slices, keep-outs and channels
 ------------------------------
 
 The four slices are the same hardened block, 100.980 x 250.020 um (run
-slice-f8), placed so that each outer edge faces its traversal pipeline and
+slice-f13), placed so that each outer edge faces its traversal pipeline and
 each inner edge faces the spine.
 
-.. table:: Slice copies (run top-f9)
+.. table:: Slice copies (run top-f16)
 
    ============== ============ =========== ================== ==========
    Instance       ``slice_id`` Orientation Lower left (um)    Outer edge
@@ -90,7 +92,7 @@ each inner edge faces the spine.
 
 Both levels put their M6 tracks 20 nm above the origin instead of the kit's
 16 nm. With that offset every copy, flipped or not, lands its M4 and M6 pins
-on the top's tracks (0 nm off in top-f9).
+on the top's tracks (0 nm off in top-f16).
 
 Inside the die you will find these reserved areas:
 
@@ -120,7 +122,7 @@ Connect your grid to the top's M9 straps. The supply pins in the layout also
 list the ends of the M1 and M2 rails and of the M8 straps at the die edge,
 which are not meant for connection.
 
-.. table:: Supply pins (runs slice-f8 and top-f9)
+.. table:: Supply pins (runs slice-f13 and top-f16)
 
    ============= ===== ====================== =============== ========= ===========================
    Level         Layer Direction              Straps          Width     Centres (um)
@@ -133,23 +135,28 @@ which are not meant for connection.
 
 In the table ``n`` counts the straps from 0. The slice's straps are
 symmetric about its horizontal centre line, so every copy lands on the same
-top grid. The top joins them with vertical M7 straps (0.544 um wide, one
-every 5.4 um with the nets alternating) that cross the slices, and M8 straps
-(1.6 um wide, 21.6 um pitch) run east to west between M7 and the M9 pins.
+top grid. The top joins them with vertical M7 straps (0.544 um wide) that
+cross the slices, one every 2.7 um there with each net in pairs and one
+every 5.4 um over the spine with the nets alternating, and M8 straps (1.6 um
+wide, 21.6 um pitch) run east to west between M7 and the M9 pins.
 
 Each edge band has one more M7 strap a net (0.544 um wide, full height), fed
 by every M8 strap. Via stacks from the M2 rails reach it every 5.4 um a net,
 and M3 straps join the rows between the stacks. A stack blocks the M4 and M6
 tracks at its own place, so it is placed on the rail farthest from any
-traversal pin in its 5.4 um. The top of top-f9 keeps 380 such stacks.
+traversal pin in its 5.4 um. The top of top-f16 keeps 380 such stacks.
 
 Inside a slice, M5 straps (0.12 um wide, one pair every 5.4 um) carry the
 supply from the M6 straps down to the rows. Each register file has a grid of
 its own, M5 straps 0.312 um wide with one a net every 1.92 um, which joins
-every M4 rail of the macro to the M6 straps above it. A further pair of M5
-straps on each side of each macro column feeds the rows beside the columns,
-where the macro clock buffers are placed. The specification derives both
-grids in its section Power.
+every M4 rail of the macro to the M6 straps above it. The vias of that grid
+onto the rails draw M4 pads 72 nm tall, centred on the rails' 96 nm, so that
+no lone M4 shape is an even multiple of the 24 nm minimum width (rule
+M4.W.3). A further pair of M5 straps on each side of each macro column feeds
+the rows beside the columns, where the macro clock buffers are placed, and
+one more M5 pair stands 0.5 um inside the east ends of the rows west of
+column one's pin channel, where two macro clock leaf buffers sit. The
+specification derives both grids in its section Power.
 
 Static IR drop is limited to 3% of the supply per rail for the unit as a
 whole. The slice's grid takes 1% of it and the top's own grid 2%. The
@@ -158,29 +165,28 @@ up to those pins comes on top of the 3%.
 
 .. table:: Static IR drop per rail
 
-   ======================= ====== ============ ============ ================
+   ======================= ====== ============ ============ ==================
    Grid                    Share  VDD          VSS          Run
-   ======================= ====== ============ ============ ================
-   slice                   1%     0.74%        0.78%        slice-f8
-   top                     2%     2.32%        2.25%        top-f9
-   both levels, worst sum  3%     3.05%        3.03%        slice-f8, top-f9
-   ======================= ====== ============ ============ ================
+   ======================= ====== ============ ============ ==================
+   slice                   1%     0.40%        0.38%        slice-f13
+   top                     2%     1.69%        1.78%        top-f16
+   both levels, worst sum  3%     2.09%        2.16%        slice-f13, top-f16
+   ======================= ====== ============ ============ ==================
 
-The slice meets its share. The top misses its 2%, and the sum misses 3% by
-0.05 and 0.03 points. The top's worst points lie at the centres of the
-south-east slice (VDD) and the north-east slice (VSS), because the analysis
-puts each slice's whole current at one point at its centre. That figure
-therefore contains the drop in the slice's own M6 straps, which the slice's
-share already covers, and is an upper bound on the top's part. At the top's
-own cells the same analysis gives at most 1.59% on VDD and 1.33% on VSS. A
-top analysis that spreads each slice's current over its own grid was not
-run, so the true drop of both levels together was not measured.
+Both levels meet their shares and the sum meets 3%. The top's figures come
+from a run of its power and IR checks alone (``--only power,ir,levels``),
+made once the slice's sign-off of slice-f13 had written its report, because
+the top's sign-off takes each slice's power from that report: in the top's
+first run of top-f16, which came before it, every slice counted at 0 mW.
+The top's worst points are a traversal output buffer in the east edge band
+(VDD, x 247.7 um, y 113.1 um) and the centre of the north-west slice (VSS),
+where the analysis puts that slice's whole current. The sum is taken with
+``tests/ir_both_levels.py`` on the two reports.
 
-A slice draws 165.1 mW at TT on the testbench workload, 124.0 mW of it in
-its register files (run slice-f8). The top's own cells draw 25.6 mW (run
-top-f9). The top's sign-off counts each slice with the 165.1 mW of its own
-run and so comes to 686.0 mW for the whole unit (run top-f9). The unit was
-not analysed flat as one.
+A slice draws 164.1 mW at TT on the testbench workload (run slice-f13). The
+top's sign-off counts each slice with that figure and comes to 683.5 mW for
+the whole unit, 26.9 mW of it in the top's own cells (run top-f16). The unit
+was not analysed flat as one.
 
 Clocks
 ------
@@ -198,28 +204,32 @@ Clocks
 
 The constraints allow 25 ps of setup uncertainty and 10 ps of hold
 uncertainty on both clocks, and your clock's jitter must fit within that
-margin. ``clk`` runs as a trunk from the pin up the spine to the die centre,
-where it branches to the spine's registers and to the four slice clock pins
-at mid-height of each inner edge.
+margin. From the ``clk`` pin one trunk feeds the four slice clock pins at
+mid-height of each slice's inner edge, and a chain of buffers beside the pin
+feeds the tree of the spine's registers, which it holds back so that the
+slice pins are clocked 255 ps ahead of the spine's registers at SS. That is
+15 ps less than the slice's own mean insertion, so the slices' registers
+come about 15 ps after the spine's (section Port budgets).
 
-.. table:: ``clk`` from the unit's pin, both levels flat (``make flat-timing`` on runs slice-f8 and top-f9)
+.. table:: ``clk`` from the unit's pin, both levels flat (``make flat-timing`` on runs slice-f13 and top-f16)
 
    ====== ============================ ============
    Corner Latest arrival, 53,367 pins  Spread
    ====== ============================ ============
-   SS     548.7 ps                     73.8 ps
-   TT     417.3 ps                     55.8 ps
-   FF     343.3 ps                     46.8 ps
+   SS     516.9 ps                     39.2 ps
+   TT     391.7 ps                     30.9 ps
+   FF     323.2 ps                     30.2 ps
    ====== ============================ ============
 
 The limits are 640 ps of insertion to every flop and macro clock pin and
 120 ps of spread across both levels.
 
 The port budgets count from the mean clock arrival at the spine's registers.
-In top-f9 that mean lies 479.9 ps after the ``clk`` pin at SS and 294.6 ps
-at FF, and the spine's ``ring_clk`` registers lie 280.1 ps and 175.9 ps after
-the ``ring_clk`` pin. Any difference between the clock arrival at your
-registers and these means adds to or takes from the outside budgets.
+In the sign-off of top-f16 that mean lies 474.0 ps after the ``clk`` pin at
+SS and 284.6 ps at FF, and the spine's ``ring_clk`` registers lie 245.8 ps
+and 156.3 ps after the ``ring_clk`` pin. Any difference between the clock
+arrival at your registers and these means adds to or takes from the outside
+budgets.
 
 Resets
 ------
@@ -278,11 +288,11 @@ with no top flop on it. No chain mixes clocks.
    72                                   spine        ``ring_clk`` 34       no
    ==================================== ============ ============ ======== ===========
 
-The longest chain is 1,291 flops. The scan stitching of slice-f8 and
-top-f9 gives the same chain lengths. In top-f9 the ``shift`` mode meets
-setup with 958.6 ps to spare at SS and hold with 6.0 ps at FF, and flat
-timing of both levels meets in ``shift`` at every corner (hold 3.7 ps at FF,
-runs slice-f8 and top-f9).
+The longest chain is 1,291 flops. The scan stitching of slice-f13 and
+top-f16 gives the same chain lengths. In the sign-off of top-f16 the
+``shift`` mode meets setup with 879.7 ps to spare at SS and hold with 2.9 ps
+at FF, and flat timing of both levels meets in ``shift`` at every corner
+(hold 3.6 ps at FF, runs slice-f13 and top-f16).
 
 Port budgets
 ------------
@@ -297,8 +307,8 @@ output must not change before it. Every input is driven by a
 
 In the table each cell gives the minimum and the maximum in ps. The top's
 budgets are the limits that the sign-off holds. The slice's are derived from
-them. The slice minimum columns give the constraints that slice-f8 was
-signed off with. They do not credit the top's own delay on the shortest
+them. The slice minimum columns give the constraints that the sign-off of
+slice-f13 ran with. They do not credit the top's own delay on the shortest
 paths into a slice.
 
 .. list-table:: Port budgets (min / max, ps)
@@ -393,11 +403,20 @@ is low. No hold check applies to the resets or to ``slice_id``.
 Each slice budget is the top's budget at its own pin plus the top's share of
 the path, so that the two levels add up to one period. Both levels count from
 their own register mean. The top's tree is set to bring each slice's
-``clk`` pin 270 ps ahead of the spine's register mean at SS, which was the
-slice's own mean insertion in slice-f5 (270.1 ps), so that the two
-references meet. In top-f9 the slice pins lie 247.1 to 270.1 ps ahead, and
-the mean insertion of slice-f8 is 280.1 ps, so the slice registers come 10
-to 33 ps after the spine's at SS.
+``clk`` pin 255 ps ahead of the spine's register mean at SS, 15 ps less than
+the slice's own mean insertion in slice-f5 (270.1 ps), so that the slices'
+registers come 15 ps after the spine's. With the two references level, the
+traversal inputs into the slices missed setup at SS while their hold, the
+traversal outputs and the hit returns kept slack (top-f15, run record
+closure-trunk-and-trim). In the clock tree of top-f16 the trunk brought the
+slice pins 213.5 to 213.7 ps from the ``clk`` pin at SS, ten ``BUFx2`` in
+front of the register tree put the spine's register mean at 495.9 ps, and
+each pin's own delay buffers took it to 237.6 to 237.8 ps against a target of
+240.9 ps. After routing, the flow's final clock report of top-f16 puts the
+slice pins 261.8 to 262.1 ps ahead of the spine's register mean at SS, and
+that of slice-f13 puts the slice's register mean 265.9 ps after its pin, so
+on the flows' own figures the slice registers come about 4 ps after the
+spine's at SS.
 
 - Traversal. The top adds its port buffer and about 5 um of wire in the edge
   band, 29 ps at SS for a ``BUFx4`` into the slice's port buffer, or 35 ps
@@ -416,40 +435,50 @@ to 33 ps after the spine's at SS.
   ps. The other slice budgets stay as in ``func``, because they do not follow
   the period.
 
-Note that the slice's routed repair now trims its own hold buffers. On the
-extracted wires it takes buffers out of each hold chain as long as the worst
-path through the chain keeps 6 ps of hold slack at SS and FF, and it leaves
-the chains on paths to output ports alone. The slice's own hold budget on
-the traversal inputs is unchanged, but the top times those paths from its
-own register mean under its own clock variation, so more of their hold delay
-now has to be added by the top, in its edge bands. In top-f9 the
-top holds 10,448 hold buffers (658.7 um2, 10.86% of its cell area) against
-3,398 (4.54%) in top-f7, and the limit is 7%. The slice holds 6.92% in
-slice-f8. The run record Power grids and hold trim, section Hold trim, gives
-the runs that led here.
+Note that the routed repair of each level trims its own hold buffers. On
+the extracted wires it takes buffers out of each hold chain, or puts a
+smaller hold cell in for a larger one, as long as the worst path through the
+chain keeps a margin of hold slack at SS and FF, and it leaves the chains on
+paths to output ports alone. The slice keeps 4 ps, and 6 ps on chains behind
+input ports, so that part of the traversal inputs' hold delay stays in the
+slice. The top keeps 6 ps and trims again after its routed repair. The
+slice's own hold budget on the traversal inputs is unchanged, but the top
+times those paths from its own register mean under its own clock variation,
+over the spine's register tree and the slices' trunk (495.9 ps and about
+238 ps at SS after the clock tree of top-f16), none of it shared, and with
+the slices' registers 15 ps after the spine's. Most of their hold delay
+therefore has to be added by the top, in its edge bands. In top-f16 the top
+holds 20,763 hold buffers (1,332.5 um2, 20.22% of its cell area) against
+10,448 (10.86%) in top-f9, and the limit is 7%. This stays open. The slice
+holds 8,223 (549.8 um2, 5.78%) in slice-f13. The run record
+closure-trunk-and-trim gives the runs that led here.
 
 .. table:: Port timing against these budgets
 
-   ========================= ============================================== =================
+   ========================= ============================================== ==================
    Check                     Result                                         Run
-   ========================= ============================================== =================
-   slice, both modes         setup +20.4 ps at SS, hold +3.8 ps at FF       slice-f8
-   top on the slice views    ``func`` setup -13.6 ps at SS on traversal     top-f9
-                             inputs into the slices (2,676 of 19,301
-                             endpoints, TNS -11.75 ns), +75.7 ps at TT and
-                             +119.2 ps at FF. Hold +6.2 ps at FF. ``shift``
-                             meets.
-   both levels flat          ``func`` setup -2.9 ps at SS on traversal      slice-f8, top-f9
-                             inputs into the slices (TNS -282.4 ps), hold
-                             +1.8 ps at FF. TT and ``shift`` meet.
-   ========================= ============================================== =================
+   ========================= ============================================== ==================
+   slice, both modes         setup +40.9 ps at SS, hold +2.5 ps at FF       slice-f13
+   top on the slice views    ``func`` setup +2.7 ps at SS on traversal      top-f16
+                             inputs into the slices, +87.6 ps at TT and
+                             +132.3 ps at FF. Hold +2.9 ps at FF, on
+                             traversal inputs. ``shift`` meets.
+   both levels flat          ``func`` setup +3.3 ps at SS (spine to         slice-f13, top-f16
+                             ``hit_data``), +92.4 ps at TT, +132.3 ps at
+                             FF. Hold +14.8, +7.8 and +2.5 ps at SS, TT
+                             and FF. ``shift`` meets at every corner.
+   ========================= ============================================== ==================
 
-The flow's own timing of top-f9 read -8.0 ps of setup after routed repair
-(TNS -3.0 ns) and +5.2 ps of hold. The table gives the sign-off's figures.
+The flow's own timing of top-f16 read -0.4 ps of setup at SS after routed
+repair (TNS -0.6 ps) and +3.0 ps of hold, and that of slice-f13 +35.9 ps and
++4.8 ps. The table gives the sign-off's figures.
 
 Flat, the budgets count from the mean of every register of both levels, not
 from the spine's alone, so port paths read differently there than on the
-views.
+views. Flat timing of slice-f13 and top-f16, with one set of parasitics and
+derates for both levels, puts the mean clock arrival at the slices'
+registers at 454.7 to 455.3 ps at SS, 19 ps before the spine's 474.0 ps,
+where the flows' own reports put it about 4 ps after.
 
 Register-file views
 -------------------
@@ -463,9 +492,10 @@ derate, so the top reads it too.
 These figures rest on the typical view and are estimates:
 
 - every slack of the slice, the top and flat timing, at SS, TT and FF,
-- the macro clock pins' place against the register mean (13.3 to 27.6 ps
-  ahead at SS in slice-f8, against the specification's at most 20 ps) and
-  the hold buffers on the macro inputs,
+- the macro clock pins' place against the register mean (from 12.1 ps
+  ahead to 0.9 ps behind it at SS in the final clock report of slice-f13,
+  against the specification's at most 20 ps ahead) and the hold buffers on
+  the macro inputs,
 - the clock arrival and spread at the 32 macro clock pins of each slice,
 - the power figures, whose register-file part is the typical Liberty power
   plus 1.4 mW for each ``fakeregfile_128x64`` and 0.9 mW for each
@@ -480,7 +510,8 @@ What is not measured
 
 - The register files at any corner but typical. The 10% derate stands in
   for them and has not been checked against corner views.
-- The unit's power as one. The 686.0 mW above is a sum of the two levels.
+- The unit's power as one. The 683.5 mW above is the top's figure with
+  each slice counted at its own run's power.
 - Dynamic IR drop and electromigration. Only static drop with ideal supplies
   at the pins was analysed.
 - Antenna rules, which the kit does not have.
@@ -491,15 +522,24 @@ What is not measured
   the unit's pins.
 
 The sign-off also reports DRC markers in rules that stock blocks break too
-(44,199 in slice-f8 and 261,321 in top-f9), which are not judged. Beyond
-those, the slice is DRC clean. The top's deck found 1,902 markers of rule
-M4.W.3 (a vertical M4 wire whose width is an even multiple of the minimum
-width), which stock blocks do not have, the first at x 78.10 um, y 93.67 um
-over the south-west slice. The deck ran on 281 of the top's 1,404 windows,
-so the count for the whole die was not measured. Both levels are LVS clean,
-and at the top the slices are traced to their pins only.
+(41,861 in 13 rules in slice-f13), which are not judged. Beyond those, the
+slice is DRC clean on the 58 of its 286 windows that the deck ran in
+slice-f13. In top-f9 the top's deck found 1,902 markers of rule M4.W.3 (a
+vertical M4 wire whose width is an even multiple of the minimum width) inside
+the slice copies, on the M4 pads of the register files' rail vias. Those pads
+are now 72 nm tall (section Supply). Run alone on the whole routed slice, the
+rule reports nothing in slice-f9, slice-f10 and slice-f13, and the top's deck
+of top-f16 found no M4.W.3 marker on its 281 windows. Both levels are LVS
+clean (slice-f13 and top-f16), and at the top the slices are traced to their
+pins only.
 
-In all, the top's sign-off of top-f9 fails on IR drop and DRC and leaves
-its setup miss open. Its constraint audit (the sdc, exceptions, clocks and
-constrained checks) did not finish within 180 minutes on top-f7 and was left
-out of the top-f9 run, so the top's constraints were not judged by it.
+In all, the slice's sign-off of slice-f13 passes every check that applies
+to it (28 checks), its constraint audit among them. The top is not signed
+off, because no whole run of it was made: its sign-off of top-f16 ran every
+check but the constraint audit, and every one of them passed once its stale
+pending rows for slack and IR were removed (IR in a second run, after the
+slice's report existed). The constraint audit (the sdc, exceptions, clocks and
+constrained checks), run alone on top-f9's layout with the same constraints
+and every time-out multiplied by six, passed all four checks in 182 minutes;
+the layout of top-f16 was not audited. The top's hold buffers, at 20.22% of
+its cell area against 7%, stay open.
