@@ -386,6 +386,11 @@ square on M7 to M9, 8.2 ohm a V6 and V7 cut, 6.3 ohm a V8 cut) gives:
    one pair every 5.4 um                0.59%      1.43%
    ==================================== ========== ==========
 
+Sign-off of run top-f16, with each slice at the 164.1 mW of its own run,
+reads 1.69% on VDD (a traversal output buffer in the east edge band) and
+1.78% on VSS (the north-west slice's centre), and with the slice's 0.40% and
+0.38% the two levels add to 2.09% and 2.16%.
+
 The spine keeps one pair every 10.8 um, because its M7 tracks carry the
 wires between the spine and the north and south slices and global route
 already found its vertical capacity full there in run top-f9. Each added

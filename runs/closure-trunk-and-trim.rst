@@ -242,3 +242,20 @@ sdc,exceptions,clocks,constrained``, started with this pass) ended after
 The top's sign-off constraints have not changed since; the layout of the
 final top (top-f15) was not audited, since one audit takes three hours.
 The 'tool:' rows for the audit are closed.
+
+Hand-off views (top-f16, slice-f13)
+-----------------------------------
+
+``make views`` on the layouts of slice-f13 and top-f16 (commit fb1fea6,
+with the same flow and constraints as the layouts) built every view, the
+top's timing views one corner a session:
+
+.. code-block:: text
+
+   PASS  build/views/lcr_top_func.sdc  4893 bytes
+   PASS  build/views/lcr_top_shift.sdc  3590 bytes
+   views: 24 passed, 0 failed
+
+Whole ``make signoff`` was not run from a clean checkout in this pass: the
+top's constraint audit alone takes three hours. Its steps were run one by
+one on the same layouts, as this record gives them.

@@ -2,7 +2,7 @@ Slice sign-off, run slice-f13
 =============================
 
 Whole run of ``signoff run signoff/lcr_slice.toml -j 8 --record`` on the
-layout of slice-f13 (commit of this record's parent), in 5,128 s. It wrote
+layout of slice-f13, built from commit 4e2d8c0, in 5,128 s. It wrote
 the slice's row of ``runs/signoff.csv``. The top of top-f16 merges this
 slice's GDS.
 

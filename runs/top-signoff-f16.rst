@@ -1,0 +1,58 @@
+Top sign-off, run top-f16
+=========================
+
+Sign-off of the top's layout of top-f16, which merges slice-f13's GDS, in
+two runs with their own output folders, and the constraint audit from a
+third run on top-f9's layout. No whole run was made, so the top has no row
+in ``runs/signoff.csv``.
+
+Every check but the audit (``--only`` all the others, ``-j 4``), with the
+pending list of the previous pass:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 263 s
+   PASS  bench        15 of 15 items passed, 346 s
+   PASS  placement    4 of 4 items passed, 884 s
+   PASS  grid         7 of 7 items passed, 1332 s
+   PASS  electrical   13 of 13 items passed, 1620 s
+   FAIL  slack        42 of 43 items passed, 1620 s
+           fail pending/*: nothing fails under the pending row lcr_top:slack: remove the row
+   PASS  lvs          7 of 7 items passed, 1707 s
+   FAIL  ir           2 of 3 items passed, 1859 s
+           fail pending/*: nothing fails under the pending row lcr_top:ir: remove the row
+   PASS  gatesim      22 of 22 items passed, 1989 s
+   PASS  routing      6 of 6 items passed, 2308 s
+   PASS  mutants      2 of 2 items passed, 3472 s
+
+Both failures are the stale rows alone; the rows are removed. This run's
+power and IR counted every slice at 0 mW, because the slice's sign-off of
+slice-f13 had not yet written the report from which the top takes a slice's
+power. A second run of power, IR and levels alone, once it had:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 381 s
+           note: each lcr_slice counts with the 164.1 mW of its own run
+   PASS  ir           2 of 2 items passed, 1218 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: power_mw=683.48
+
+   drop/VDD: 1.6861 % (at most 2), 11.8 mV at output15877 (247.725, 113.13)
+   drop/VSS: 1.778 % (at most 2), 12.4 mV at u_slice_nw (55.512, 393.042)
+
+.. table:: Top sign-off figures, top-f9 and top-f16
+
+   ============================ ================== ==================
+   Figure                       top-f9             top-f16
+   ============================ ================== ==================
+   setup, SS, ``func``          -13.6 ps           +2.7 ps
+   hold, FF                     +6.0 ps            +2.9 ps
+   IR drop VDD / VSS            2.32 / 2.25%       1.69 / 1.78%
+   DRC, rule M4.W.3             1,902 markers      none
+   hold buffers (own script)    10.86%             20.22%
+   ============================ ================== ==================
+
+Worst timing of top-f16, from the timing reports: ``func`` setup +2.7 ps at
+SS, +87.6 at TT, +132.3 at FF; hold +21.9, +11.0 and +2.9 ps; ``shift``
+setup +879.7 ps at SS and hold +2.9 ps at FF.
