@@ -24,8 +24,18 @@ pending list of the previous pass:
    PASS  gatesim      22 of 22 items passed, 1989 s
    PASS  routing      6 of 6 items passed, 2308 s
    PASS  mutants      2 of 2 items passed, 3472 s
+   FAIL  drc          3 of 4 items passed, 6207 s
+           fail pending/*: nothing fails under the pending row lcr_top:drc: remove the row
+           note: the deck ran on 281 of the die's 1404 windows; --seed draws others
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail lcr_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL lcr_top (not signed off): 21 passed; failed: ir, drc, slack, levels
 
-Both failures are the stale rows alone; the rows are removed. This run's
+The failures of slack, IR and DRC are the stale rows alone; the rows are
+removed, and the deck found no M4.W.3 marker. Levels failed because the
+slice's sign-off of slice-f13 was still running, and passed in the second
+run below. This run's
 power and IR counted every slice at 0 mW, because the slice's sign-off of
 slice-f13 had not yet written the report from which the top takes a slice's
 power. A second run of power, IR and levels alone, once it had:
