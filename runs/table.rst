@@ -75,4 +75,7 @@ same name gives the cause and the fix where a run decided something.
    slice-f13 lcr_slice final          +35.9     0.0       +4.8      0        0     9,512      closure-trunk-and-trim
    top-f15   lcr_top   final          -12.5     -9,494.5  +5.6      0        0     6,447      closure-trunk-and-trim
    top-f16   lcr_top   final          -0.4      -0.6      +3.0      0        0     6,590      closure-trunk-and-trim
+   top-f17   lcr_top   final          0.0       0.0       +2.8      0        0     5,951      closure-port-hold
+   top-f18   lcr_top   final          0.0       0.0       -0.9      0        0     5,977      closure-port-hold
+   top-f19   lcr_top   final          0.0       0.0       +2.8      0        0     5,990      closure-port-hold
    ========= ========= ============== ========= ========= ========= ======== ===== ========== ==================
