@@ -1,10 +1,42 @@
 Top sign-off, run top-f16
 =========================
 
-Sign-off of the top's layout of top-f16, which merges slice-f13's GDS, in
-two runs with their own output folders, and the constraint audit from a
-third run on top-f9's layout. No whole run was made, so the top has no row
-in ``runs/signoff.csv``.
+Sign-off of the top's layout of top-f16, which merges slice-f13's GDS. Two
+partial runs came first (below); then one whole run of every check with
+``--record`` (``signoff run signoff/lcr_top.toml -j 8 --record``) on the same
+inputs, each of the 36 files that the partial run had hashed unchanged,
+which said SIGNOFF PASS after 12,837 s and wrote the top's rows of
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 896 s
+   PASS  power        4 of 4 items passed, 920 s
+           note: each lcr_slice counts with the 164.1 mW of its own run
+   PASS  mutants      2 of 2 items passed, 1176 s
+   PASS  lvs          7 of 7 items passed, 1613 s
+   PASS  ir           2 of 2 items passed, 1736 s
+   PASS  drc          3 of 3 items passed, 4904 s
+           note: the deck ran on 281 of the die's 1404 windows; --seed draws others
+   PASS  exceptions   3 of 3 items passed, 12804 s
+   PASS  clocks       16 of 16 items passed, 12805 s
+   PASS  constrained  19 of 19 items passed, 12810 s
+   PASS  sdc          21 of 21 items passed, 12837 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=6590.3 power_mw=683.48 period_ns=0.833
+            setup_slack_ns=0.002719 hold_slack_ns=0.002911 timed_endpoints=56386
+   SIGNOFF PASS lcr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The constraint audit at SS took about 184 minutes in ``shift`` and 198 in
+``func``. With the slice's whole run of slice-f13, both levels say SIGNOFF
+PASS in recorded runs. The IR drop of both levels together (``make
+ir-both-levels`` on the two whole runs' reports) is 2.087% on VDD and 2.159%
+on VSS against 3%.
+
+The partial runs
+----------------
 
 Every check but the audit (``--only`` all the others, ``-j 4``), with the
 pending list of the previous pass:
