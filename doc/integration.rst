@@ -9,11 +9,10 @@ configuration ring and the scan chains to its south edge. The ports and
 their behaviour are given in the Dodger-LCR interface.
 
 Runs slice-f13 and top-f16 are the final layouts of the slice and the top,
-and the top of top-f16 merges the GDS of slice-f13. The slice is signed off
-in slice-f13. The top is not signed off: its sign-off of top-f16 left out the
-constraint audit, which passed on the layout of top-f9 in a run of its own
-(section What is not measured). Every measured figure below names the run
-that made it.
+and the top of top-f16 merges the GDS of slice-f13. Both say SIGNOFF PASS
+in whole sign-off runs with their figures recorded; the top's hold buffers
+miss the specification's 7% of cell area (20.22%), which sign-off does not
+measure. Every measured figure below names the run that made it.
 
 Outline and pins
 ----------------
@@ -534,12 +533,8 @@ clean (slice-f13 and top-f16), and at the top the slices are traced to their
 pins only.
 
 In all, the slice's sign-off of slice-f13 passes every check that applies
-to it (28 checks), its constraint audit among them. The top is not signed
-off, because no whole run of it was made: its sign-off of top-f16 ran every
-check but the constraint audit, and every one of them passed once its stale
-pending rows for slack and IR were removed (IR in a second run, after the
-slice's report existed). The constraint audit (the sdc, exceptions, clocks and
-constrained checks), run alone on top-f9's layout with the same constraints
-and every time-out multiplied by six, passed all four checks in 182 minutes;
-the layout of top-f16 was not audited. The top's hold buffers, at 20.22% of
-its cell area against 7%, stay open.
+to it (28 checks), its constraint audit among them, and the top's whole
+sign-off of top-f16 passes every check that applies to it (29 checks), its
+constraint audit among them (about 200 minutes, with every time-out
+multiplied by six). Both runs are recorded. The top's hold buffers, at
+20.22% of its cell area against 7%, stay open.
