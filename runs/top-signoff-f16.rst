@@ -29,6 +29,11 @@ which said SIGNOFF PASS after 12,837 s and wrote the top's rows of
             setup_slack_ns=0.002719 hold_slack_ns=0.002911 timed_endpoints=56386
    SIGNOFF PASS lcr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+A clean clone of commit 5dfe615 (the test command, ``make ci``, at four
+threads) built final DEFs and netlists of both levels whose SHA-256 equal
+those of the signed-off layouts (top DEF 479e077a..., slice DEF
+8e37d3c3...), and passed all 12 steps of the test command.
+
 The constraint audit at SS took about 184 minutes in ``shift`` and 198 in
 ``func``. With the slice's whole run of slice-f13, both levels say SIGNOFF
 PASS in recorded runs. The IR drop of both levels together (``make
