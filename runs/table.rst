@@ -79,3 +79,7 @@ same name gives the cause and the fix where a run decided something.
    top-f18   lcr_top   final          0.0       0.0       -0.9      0        0     5,977      closure-port-hold
    top-f19   lcr_top   final          0.0       0.0       +2.8      0        0     5,990      closure-port-hold
    ========= ========= ============== ========= ========= ========= ======== ===== ========== ==================
+
+The clean-checkout ``make signoff`` of commit c560f33 rebuilt slice-f13 and
+top-f16 byte for byte, so it has no rows of its own; its sign-off runs and
+closing lines are in record clean-signoff.
