@@ -120,3 +120,10 @@ while the traversal outputs keep about 60 ps at each end behind their
 12,351 hold buffers, which the layout tool put there because it times an
 output's hold against the late arrival at the budget's reference register
 (record closure-port-hold).
+
+An estimate from the chain counts of record closure-port-hold, at the mean
+hold buffer area of top-f16 (1,332.5 um2 over 20,763 buffers, 0.064 um2):
+without the outputs' 12,351 buffers (793 um2) the top's cell area would be
+about 5,797 um2, and the buffers left (6,628 behind the traversal inputs,
+1,042 behind the north inputs and 742 between cells, about 540 um2) would
+still be about 9.3% of it. This is arithmetic on those counts, not a run.
