@@ -125,5 +125,6 @@ An estimate from the chain counts of record closure-port-hold, at the mean
 hold buffer area of top-f16 (1,332.5 um2 over 20,763 buffers, 0.064 um2):
 without the outputs' 12,351 buffers (793 um2) the top's cell area would be
 about 5,797 um2, and the buffers left (6,628 behind the traversal inputs,
-1,042 behind the north inputs and 742 between cells, about 540 um2) would
+1,042 behind inputs into the spine, 524 between cells and 218 from cells
+to output ports, about 540 um2) would
 still be about 9.3% of it. This is arithmetic on those counts, not a run.
