@@ -128,3 +128,26 @@ about 5,797 um2, and the buffers left (6,628 behind the traversal inputs,
 1,042 behind inputs into the spine, 524 between cells and 218 from cells
 to output ports, about 540 um2) would
 still be about 9.3% of it. This is arithmetic on those counts, not a run.
+
+Release run of the slice
+------------------------
+
+``signoff run signoff/lcr_slice.toml -j 8 --release`` in the same clone,
+on the same files, after ``make signoff`` had ended, took 3,296 s. Its
+bench and mutants counted the design's own bench alone, without the extra
+bench of idle issue slots, so survivor 96 stands beside 102 and the bars
+still pass:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 680 s
+   PASS  slack        42 of 42 items passed, 915 s
+   PASS  drc          3 of 3 items passed, 1552 s
+   PASS  mutants      2 of 2 items passed, 1779 s
+           note: survivor 96 (control): rtl/lcr_pool.sv:44: u_pool.idle stuck at 0
+           note: survivor 102 (control): rtl/lcr_prefix.sv:380: u_prefix.g_record_r2[9].u_gate.enable stuck at 1
+   PASS  sdc          21 of 21 items passed, 3296 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lcr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run (about 3 hours) has not been run.
