@@ -150,4 +150,39 @@ still pass:
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS lcr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top's release run (about 3 hours) has not been run.
+Release run of the top
+----------------------
+
+``signoff run signoff/lcr_top.toml -j 8 --release`` in the same clone, on
+the same files, after the slice's release run, took 9,795 s (163 minutes,
+most of it the constraint audit). Its bench, coverage and mutants counted
+the design's own bench alone; survivor 19 is the one listed in
+``signoff/pending``. The levels check found the slice's sign-off run of
+this clone on the GDS that the top merges:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 122 s
+   PASS  coverage     3 of 3 items passed, 148 s
+   PASS  gatesim      22 of 22 items passed, 463 s
+   PASS  slack        42 of 42 items passed, 740 s
+   PASS  mutants      2 of 2 items passed, 813 s
+           note: survivor 19 (all): rtl/lcr_prefix.sv:326: '32'(slot) + 1 == k' stuck at 1 in
+                 '(32'(slot) + 1 == k) & retire_s2[k]', in the logic of u_slice_se.u_prefix.queue_write_enable_s2
+   PASS  lvs          7 of 7 items passed, 1094 s
+   PASS  ir           2 of 2 items passed, 1121 s
+   PASS  routing      6 of 6 items passed, 1649 s
+   PASS  drc          3 of 3 items passed, 3180 s
+   PASS  sdc          21 of 21 items passed, 9795 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... cell_area_um2=6590.3 power_mw=683.48 setup_slack_ns=0.002719 hold_slack_ns=0.002911
+   SIGNOFF PASS lcr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both levels therefore say SIGNOFF PASS in ``signoff run --release`` on the
+layouts of commit c560f33 (slice-f13 and top-f16). The commit tagged
+``v1.0.1`` adds to c560f33 only documents, these records and the text of
+one row of ``signoff/pending`` (``hold_buffer_area``, a key of the
+project's own); no input of the flow, the bench or the sign-off
+configurations changed.

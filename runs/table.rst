@@ -82,4 +82,5 @@ same name gives the cause and the fix where a run decided something.
 
 The clean-checkout ``make signoff`` of commit c560f33 rebuilt slice-f13 and
 top-f16 byte for byte, so it has no rows of its own; its sign-off runs and
-closing lines are in record clean-signoff.
+closing lines are in record clean-signoff, with the release runs of both
+levels on the same clone (release 1.0.1, tag ``v1.0.1``).
