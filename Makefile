@@ -30,6 +30,11 @@ KIT_ENV = \
   SCAN_CELL='$(SCAN_CELL)' \
   PORT_BUFFER='$(PORT_BUFFER)'
 
+# Open extractor, as sign-off runs it
+EXTRACT_RUN = openroad -no_init -no_splash -threads $(THREADS) -exit
+EXTRACT_SCRIPTS := flow/common/extract.tcl flow/common/rc_extract.tcl
+EXTRACT_ENV = EXTRACT_RUN='$(EXTRACT_RUN)'
+
 # Further environment of the stages from the clock tree on
 CORNER_ENV = \
   FAST_LIBS='$(FAST_LIBS)' \
@@ -73,8 +78,10 @@ $(1)_CTS_SCRIPTS := $$($(1)_REPORT_SCRIPTS) flow/common/cts.tcl flow/common/macr
   flow/common/scan_order.tcl $$(wildcard flow/$(1)/cts.tcl)
 $(1)_GRT_SCRIPTS := $$($(1)_REPORT_SCRIPTS) flow/common/global_route.tcl $$(wildcard flow/$(1)/route.tcl)
 $(1)_ROUTE_SCRIPTS := $$($(1)_REPORT_SCRIPTS) flow/common/route.tcl $$(wildcard flow/$(1)/route.tcl)
-$(1)_ECO_SCRIPTS := $$($(1)_REPORT_SCRIPTS) flow/common/eco.tcl flow/common/hold_trim.tcl flow/common/cut_resistance.tcl $$(wildcard flow/$(1)/route.tcl)
-$(1)_FINAL_SCRIPTS := $$($(1)_REPORT_SCRIPTS) flow/common/final.tcl flow/common/cut_resistance.tcl $$(wildcard flow/$(1)/route.tcl)
+$(1)_ECO_SCRIPTS := $$($(1)_REPORT_SCRIPTS) flow/common/eco.tcl flow/common/hold_trim.tcl flow/common/cut_resistance.tcl \
+  flow/common/port_corrections.tcl $(EXTRACT_SCRIPTS) $$(wildcard flow/$(1)/route.tcl)
+$(1)_FINAL_SCRIPTS := $$($(1)_REPORT_SCRIPTS) flow/common/final.tcl flow/common/cut_resistance.tcl $(EXTRACT_SCRIPTS) \
+  $$(wildcard flow/$(1)/route.tcl)
 
 # synthesis
 $$($(1)_DIR)/1_synth.stamp: FORCE
@@ -132,19 +139,19 @@ $$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.stamp
 
 # repair of the last violations on the routed design, if any
 $$($(1)_DIR)/5_eco.stamp: $$($(1)_DIR)/5_route.odb FORCE
-	$$(call write_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_LATE_SDC) $$($(1)_ECO_SCRIPTS),$$($(1)_LATE_ENV))
+	$$(call write_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_LATE_SDC) $$($(1)_ECO_SCRIPTS),$$($(1)_LATE_ENV) $(EXTRACT_ENV))
 
 $$($(1)_DIR)/5_eco.odb: $$($(1)_DIR)/5_eco.stamp
 	@echo "routed repair of $(1)"
-	@env $$($(1)_LATE_ENV) THREADS=$(THREADS) $$(PNR_RUN) flow/common/eco.tcl 2>&1 | tee $$($(1)_DIR)/5_eco.log
+	@env $$($(1)_LATE_ENV) $(EXTRACT_ENV) THREADS=$(THREADS) $$(PNR_RUN) flow/common/eco.tcl 2>&1 | tee $$($(1)_DIR)/5_eco.log
 
 # final database, netlist, parasitics and reports
 $$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/5_eco.odb FORCE
-	$$(call write_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_LATE_SDC) $$($(1)_FINAL_SCRIPTS),$$($(1)_LATE_ENV))
+	$$(call write_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_LATE_SDC) $$($(1)_FINAL_SCRIPTS),$$($(1)_LATE_ENV) $(EXTRACT_ENV))
 
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.stamp
 	@echo "final database of $(1)"
-	@env $$($(1)_LATE_ENV) THREADS=$(THREADS) $$(PNR_RUN) flow/common/final.tcl 2>&1 | tee $$($(1)_DIR)/6_final.log
+	@env $$($(1)_LATE_ENV) $(EXTRACT_ENV) THREADS=$(THREADS) $$(PNR_RUN) flow/common/final.tcl 2>&1 | tee $$($(1)_DIR)/6_final.log
 
 $$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb flow/common/gds_merge.py $$($(1)_GDS_FILES)
 	@echo "layout of $(1)"
@@ -221,11 +228,11 @@ ir-both-levels:
 	$(PYTHON_EXE) tests/ir_both_levels.py $(SIGNOFF_DIR)/lcr_slice/report.json $(SIGNOFF_DIR)/lcr_top/report.json
 
 check-targets-final:
-	$(MAKE) -k check-targets TARGET_STAGE=6_final
+	$(MAKE) -k check-targets check-targets-bad TARGET_STAGE=6_final
 
 signoff:
 	@failed=0; \
-	for step in final check-routed signoff-lcr_slice signoff-lcr_top flat-timing check-targets-final \
+	for step in final check-routed rc-compare rc-compare-bad signoff-lcr_slice signoff-lcr_top flat-timing check-targets-final \
 	    check-constraints ir-both-levels; do \
 	  echo "== $$step"; $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "== $$step FAILED"; }; \
 	done; \

@@ -29,9 +29,12 @@ $(VIEWS_DIR)/lcr_slice_%.spef: $(SLICE_VIEWS)/lcr_slice_%.lib
 # top views, one session per corner
 # The slices are macros here, read through their views at the same corner.
 TOP_VIEW_DB ?= $(BUILD)/lcr_top/6_final.odb
-TOP_VIEW_INPUTS := $(TOP_VIEW_DB) flow/common/views.tcl flow/common/cut_resistance.tcl constraints/lcr_top_func.sdc $(SLICE_VIEWS)/lcr_slice.lef
+TOP_VIEW_INPUTS := $(TOP_VIEW_DB) flow/common/views.tcl flow/common/cut_resistance.tcl $(EXTRACT_SCRIPTS) \
+  constraints/lcr_top_func.sdc $(SLICE_VIEWS)/lcr_slice.lef
 TOP_VIEW_ENV = $(KIT_ENV) \
+  FLOW_DIR=flow \
   RC_RULES='$(RC_RULES)' \
+  $(EXTRACT_ENV) \
   MACRO_LEFS='$(SLICE_VIEWS)/lcr_slice.lef' \
   VIEW_NAME=lcr_top \
   VIEW_DB='$(TOP_VIEW_DB)' \
@@ -113,11 +116,16 @@ clock-report-bad:
 	  cat $(VIEWS_DIR)/bad_clock/check.log; echo "FAIL: the bad case failed for another reason"; exit 1; \
 	fi
 
-# Pictures of the routed levels for the documents, 900 pixels tall
+# Pictures of the routed levels and of their cells for the documents, 900
+# pixels tall
 .PHONY: doc-images
 doc-images: $(BUILD)/lcr_slice/6_final.odb $(BUILD)/lcr_top/6_final.odb
 	@env $(lcr_slice_ENV) IMAGE_DEF='$(BUILD)/lcr_slice/6_final.def' IMAGE_PNG=doc/images/lcr_slice_routed.png \
 	  IMAGE_RESOLUTION=0.278 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/image.tcl > $(BUILD)/doc_image_slice.log 2>&1
 	@env $(lcr_top_ENV) IMAGE_DEF='$(BUILD)/lcr_top/6_final.def' IMAGE_PNG=doc/images/lcr_top_routed.png \
 	  IMAGE_RESOLUTION=0.592 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/image.tcl > $(BUILD)/doc_image_top.log 2>&1
-	@file doc/images/lcr_slice_routed.png doc/images/lcr_top_routed.png
+	$(PYTHON_EXE) flow/common/placement_picture.py --def $(BUILD)/lcr_slice/6_final.def \
+	  --lefs $(TECH_LEF) $(CELL_LEFS) $(lcr_slice_MACRO_LEFS) --out doc/images/lcr_slice_placed.png > $(BUILD)/doc_image_slice_placed.log
+	$(PYTHON_EXE) flow/common/placement_picture.py --def $(BUILD)/lcr_top/6_final.def \
+	  --lefs $(TECH_LEF) $(CELL_LEFS) $(lcr_top_MACRO_LEFS) --out doc/images/lcr_top_placed.png > $(BUILD)/doc_image_top_placed.log
+	@file doc/images/lcr_slice_routed.png doc/images/lcr_top_routed.png doc/images/lcr_slice_placed.png doc/images/lcr_top_placed.png

@@ -36,12 +36,24 @@ if {[file exists $level_script]} {
 set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) \
     -clock $env(MIN_CLOCK_LAYER)-$env(MAX_ROUTING_LAYER)
 
-# Time on extracted wires
+# Time the port paths on the repair's own extraction
 # In a session with two corners, extraction leaves the timer without
 # parasitics, so they are written and read back for each corner before the
 # constraints place the port budgets on the register mean.
+source $env(FLOW_DIR)/common/extract.tcl
+source $env(FLOW_DIR)/common/port_corrections.tcl
 extract_parasitics -ext_model_file $env(RC_RULES)
-write_spef $build_dir/5_eco_in.spef
+write_spef $build_dir/5_eco_own.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/5_eco_own.spef
+}
+read_sdc $env(SDC)
+report_parasitic_annotation
+puts [format "routed slack, own extraction: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+set own_slacks [port_path_slacks]
+
+# Time on the extraction that sign-off runs
+extract_as_signoff $build_dir/5_eco_in.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/5_eco_in.spef
 }
@@ -50,6 +62,14 @@ report_parasitic_annotation
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 puts [format "routed slack: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+
+# Correct the repair's port budgets by the measured difference
+# The routed repair extracts for itself, and on port paths, which share no
+# clock path, its extraction moved hold and setup by up to 8 ps against
+# sign-off's. Each port path's budget is shifted by its own difference
+# while the repair runs, and by nothing elsewhere.
+set port_differences [port_path_differences $own_slacks [port_path_slacks] $build_dir/5_eco_ports.txt]
+report_port_differences $port_differences
 
 # Take out hold buffers that the extracted wires do not need
 set route_report $build_dir/5_route_drc.rpt
@@ -69,6 +89,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     set_dont_touch $port_cells
     unset_dont_use [split $env(HOLD_CELLS) ,]
     remove_fillers
+    read_sdc_corrected $env(SDC) $port_differences
     if {[file exists $env(PNR_HOOKS)/eco.tcl]} {
         source $env(PNR_HOOKS)/eco.tcl
     } else {
@@ -89,8 +110,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     set last_route_report $build_dir/5_eco_drc.rpt
     filler_placement [split $env(FILL_CELLS) ,]
     global_connect
-    extract_parasitics -ext_model_file $env(RC_RULES)
-    write_spef $build_dir/5_eco_out.spef
+    extract_as_signoff $build_dir/5_eco_out.spef
     foreach corner {slow fast} {
         read_spef -corner $corner $build_dir/5_eco_out.spef
     }
@@ -114,8 +134,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     set last_route_report $build_dir/5_eco_drc.rpt
     filler_placement [split $env(FILL_CELLS) ,]
     global_connect
-    extract_parasitics -ext_model_file $env(RC_RULES)
-    write_spef $build_dir/5_eco_out.spef
+    extract_as_signoff $build_dir/5_eco_out.spef
     foreach corner {slow fast} {
         read_spef -corner $corner $build_dir/5_eco_out.spef
     }
@@ -143,13 +162,13 @@ if {[info exists env(HOLD_RETRIM)] && [info exists env(HOLD_TRIM_MARGIN)] && $la
             set port_cells [port_buffers]
             set_dont_touch $port_cells
             remove_fillers
+            read_sdc_corrected $env(SDC) $port_differences
             source $env(PNR_HOOKS)/eco.tcl
             unset_dont_touch $port_cells
             set last_route_report $build_dir/5_eco_drc.rpt
             filler_placement [split $env(FILL_CELLS) ,]
             global_connect
-            extract_parasitics -ext_model_file $env(RC_RULES)
-            write_spef $build_dir/5_eco_out.spef
+            extract_as_signoff $build_dir/5_eco_out.spef
             foreach corner {slow fast} {
                 read_spef -corner $corner $build_dir/5_eco_out.spef
             }

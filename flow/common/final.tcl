@@ -14,12 +14,11 @@ if {[file exists $level_script]} {
     source $level_script
 }
 
-# Extract
+# Extract as sign-off does
 # The kit has one set of extraction rules, so both corners read the same
 # parasitics.
-extract_parasitics -ext_model_file $env(RC_RULES)
-
-write_spef $build_dir/6_final.spef
+source $env(FLOW_DIR)/common/extract.tcl
+extract_as_signoff $build_dir/6_final.spef
 
 # Annotate both corners and find the register mean again
 # In a session with two corners, extraction leaves the timer without

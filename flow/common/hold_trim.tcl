@@ -197,8 +197,7 @@ if {[llength $removed] || [llength $swapped]} {
         -top_routing_layer $env(MAX_ROUTING_LAYER) -droute_end_iter 64 -verbose 1
     filler_placement [split $env(FILL_CELLS) ,]
     global_connect
-    extract_parasitics -ext_model_file $env(RC_RULES)
-    write_spef $build_dir/5_eco_trim.spef
+    extract_as_signoff $build_dir/5_eco_trim.spef
     foreach corner {slow fast} {
         read_spef -corner $corner $build_dir/5_eco_trim.spef
     }

@@ -31,11 +31,11 @@ rename set_driving_cell_ignored set_driving_cell
 source $env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] cut_resistance.tcl]
 
-# Extract and read the parasitics back
+# Extract as sign-off does and read the parasitics back
 # Extraction alone leaves the timer's drivers unannotated in this router.
-extract_parasitics -ext_model_file $env(RC_RULES)
+source [file join [file dirname [info script]] extract.tcl]
 set spef $view_dir/${name}_$corner.spef
-write_spef $spef
+extract_as_signoff $spef
 read_spef $spef
 report_parasitic_annotation > $view_dir/${name}_${corner}_annotation.rpt
 set file [open $view_dir/${name}_${corner}_annotation.rpt]

@@ -36,8 +36,8 @@ if {$routed} {
     # so the parasitics are written and read back before the view is made.
     # Views written without them put the slice's clock insertion at SS at
     # 181 to 213 ps, where the final slice reads 249 to 290 ps.
-    extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $view_dir/lcr_slice_$corner.spef
+    source [file join [file dirname [info script]] .. common extract.tcl]
+    extract_as_signoff $view_dir/lcr_slice_$corner.spef
     read_spef $view_dir/lcr_slice_$corner.spef
     report_parasitic_annotation
 } else {

@@ -10,8 +10,12 @@ SLICE_VIEWS := $(BUILD)/lcr_top/slice_views
 SLICE_VIEW_SDC := constraints/lcr_slice_func.sdc
 SLICE_MACROS := $(foreach macro,$(lcr_slice_MACROS),$(LEF_DIR)/$(macro).lef)
 SLICE_MACRO_LIBS := $(foreach macro,$(lcr_slice_MACROS),$(LIB_DIR)/$(macro).lib)
-SLICE_VIEW_INPUTS := $(lcr_slice_ABSTRACT_DB) flow/lcr_top/abstract.tcl flow/common/cut_resistance.tcl $(sort $(wildcard constraints/lcr_slice_*.sdc))
+SLICE_VIEW_INPUTS := $(lcr_slice_ABSTRACT_DB) flow/lcr_top/abstract.tcl flow/common/cut_resistance.tcl $(EXTRACT_SCRIPTS) \
+  $(sort $(wildcard constraints/lcr_slice_*.sdc))
 SLICE_VIEW_ENV = $(KIT_ENV) \
+  FLOW_DIR=flow \
+  RC_RULES='$(RC_RULES)' \
+  $(EXTRACT_ENV) \
   MACRO_LEFS='$(SLICE_MACROS)' \
   MACRO_LIBS='$(SLICE_MACRO_LIBS)' \
   SLICE_DB='$(lcr_slice_ABSTRACT_DB)' \
@@ -143,11 +147,32 @@ check-floorplan-bad:
 	fi
 
 # targets that sign-off does not measure, on a stage's database
+# The top judges the unit's hold-buffer share from the slice's figures.
 TARGET_STAGE ?= 3_place
-.PHONY: check-targets check-targets-lcr_slice check-targets-lcr_top
+SLICE_FIGURES = $(BUILD)/lcr_slice/$(TARGET_STAGE)_targets.txt
+.PHONY: check-targets check-targets-lcr_slice check-targets-lcr_top check-targets-bad
 check-targets: check-targets-lcr_slice check-targets-lcr_top
-check-targets-lcr_slice check-targets-lcr_top: check-targets-%:
-	@env $($*_ENV) HOLD_BUFFER_NAMES='hold*' CHECK_DB='$(BUILD)/$*/$(TARGET_STAGE).odb' $(PNR_RUN) tests/check_targets.tcl
+check-targets-lcr_slice:
+	@rm -f $(SLICE_FIGURES)
+	@env $(lcr_slice_ENV) HOLD_BUFFER_NAMES='hold*' CHECK_DB='$(BUILD)/lcr_slice/$(TARGET_STAGE).odb' \
+	  CHECK_FIGURES_OUT='$(SLICE_FIGURES)' $(PNR_RUN) tests/check_targets.tcl
+
+check-targets-lcr_top: check-targets-lcr_slice
+	@env $(lcr_top_ENV) HOLD_BUFFER_NAMES='hold*' CHECK_DB='$(BUILD)/lcr_top/$(TARGET_STAGE).odb' \
+	  CHECK_SLICE_FIGURES='$(SLICE_FIGURES)' $(PNR_RUN) tests/check_targets.tcl
+
+# The bad case gives the top a slice with twice the hold buffers of the
+# final slice, which puts the unit over its limit.
+check-targets-bad: check-targets-lcr_slice
+	@mkdir -p $(BUILD)/targets_bad
+	@awk '$$1 == "hold_area_um2" {$$2 = $$2 * 2} {print}' $(SLICE_FIGURES) > $(BUILD)/targets_bad/slice_targets.txt
+	@if env $(lcr_top_ENV) HOLD_BUFFER_NAMES='hold*' CHECK_DB='$(BUILD)/lcr_top/$(TARGET_STAGE).odb' \
+	    CHECK_SLICE_FIGURES='$(BUILD)/targets_bad/slice_targets.txt' $(PNR_RUN) tests/check_targets.tcl \
+	    > $(BUILD)/targets_bad/check.log 2>&1; then \
+	  grep -E '^(FIGURE|PASS|FAIL)' $(BUILD)/targets_bad/check.log; echo "check-targets-bad: the doubled slice passed"; exit 1; \
+	elif grep -q '^FAIL  unit_hold_buffers' $(BUILD)/targets_bad/check.log; then \
+	  grep '^FAIL  unit_hold_buffers' $(BUILD)/targets_bad/check.log; echo "check-targets-bad: the doubled slice failed, as it must"; \
+	else grep -E '^(FAIL|Error)' $(BUILD)/targets_bad/check.log; echo "check-targets-bad: failed for another reason"; exit 1; fi
 
 # routed checks
 # Router violations after the last detailed route fail, and so does a
@@ -197,3 +222,22 @@ check-constraints-bad:
 	elif grep -q '^Error' $(BUILD)/constraints_bad/check.log || ! grep -q 'trav_in_record\[0\]' $(BUILD)/constraints_bad/check.log; then \
 	  grep -m3 -E '^(Error|FAIL)' $(BUILD)/constraints_bad/check.log; echo "check-constraints-bad: failed for another reason"; exit 1; \
 	else grep -m1 'trav_in_record\[0\]' $(BUILD)/constraints_bad/check.log; echo "check-constraints-bad: the dropped delay failed, as it must"; fi
+
+# extraction of the routed layout, the flow's own against sign-off's
+# The routed repair writes both from the same detailed route. The bad case
+# must fail on a copy of the flow's parasitics cut short.
+.PHONY: rc-compare rc-compare-lcr_slice rc-compare-lcr_top rc-compare-bad
+rc-compare: rc-compare-lcr_slice rc-compare-lcr_top
+rc-compare-lcr_slice rc-compare-lcr_top: rc-compare-%:
+	$(PYTHON_EXE) tests/rc_compare.py --def $(BUILD)/$*/5_route.def --base $(BUILD)/$*/5_eco_own.spef \
+	  --other $(BUILD)/$*/5_eco_in.spef --base-name flow --other-name sign-off --out $(BUILD)/$*/rc_compare.txt
+
+rc-compare-bad:
+	@mkdir -p $(BUILD)/rc_compare_bad
+	@head -n 2000 $(BUILD)/lcr_slice/5_eco_own.spef > $(BUILD)/rc_compare_bad/cut.spef
+	@if $(PYTHON_EXE) tests/rc_compare.py --def $(BUILD)/lcr_slice/5_route.def --base $(BUILD)/rc_compare_bad/cut.spef \
+	    --other $(BUILD)/lcr_slice/5_eco_in.spef > $(BUILD)/rc_compare_bad/check.log 2>&1; then \
+	  echo "rc-compare-bad: parasitics cut short passed"; exit 1; \
+	elif grep -q '^FAIL.*truncated' $(BUILD)/rc_compare_bad/check.log; then \
+	  grep '^FAIL' $(BUILD)/rc_compare_bad/check.log; echo "rc-compare-bad: the cut parasitics failed, as they must"; \
+	else cat $(BUILD)/rc_compare_bad/check.log; echo "rc-compare-bad: failed for another reason"; exit 1; fi

@@ -1,0 +1,117 @@
+# Port-path corrections for the routed repair
+
+# Worst hold at FF and setup at SS of each timed port, in ps
+proc port_path_slacks {} {
+    set slacks [dict create]
+    foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+        set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+        set hold [find_timing_paths $side $port -path_delay min -corner fast -group_path_count 1]
+        set setup [find_timing_paths $side $port -path_delay max -corner slow -group_path_count 1]
+        if {![llength $hold] || ![llength $setup]} continue
+        set hold_ps [expr {[$hold slack] * 1e12}]
+        set setup_ps [expr {[$setup slack] * 1e12}]
+        if {abs($hold_ps) > 1e5 || abs($setup_ps) > 1e5} continue
+        dict set slacks [get_full_name $port] [list $hold_ps $setup_ps]
+    }
+    return $slacks
+}
+
+# Differences between two sets of port slacks, in ps
+# A positive hold difference means the first extraction reads more hold
+# slack than the second; likewise for setup.
+proc port_path_differences {first second report} {
+    set differences [dict create]
+    set file [open $report w]
+    puts $file "port hold_first hold_second setup_first setup_second"
+    dict for {port slacks} $first {
+        if {![dict exists $second $port]} continue
+        lassign $slacks hold_first setup_first
+        lassign [dict get $second $port] hold_second setup_second
+        dict set differences $port [list [expr {$hold_first - $hold_second}] [expr {$setup_first - $setup_second}]]
+        puts $file [format "%s %.2f %.2f %.2f %.2f" $port $hold_first $hold_second $setup_first $setup_second]
+    }
+    close $file
+    return $differences
+}
+
+# Summary of the differences by port group
+proc report_port_differences {differences} {
+    set groups [dict create]
+    dict for {port difference} $differences {
+        regsub {\[[0-9]+\]$} $port {} group
+        dict lappend groups $group $difference
+    }
+    puts [format "%-24s %6s %22s %22s" group ports "hold difference (ps)" "setup difference (ps)"]
+    dict for {group values} $groups {
+        set holds [lsort -real [lmap value $values {lindex $value 0}]]
+        set setups [lsort -real [lmap value $values {lindex $value 1}]]
+        set middle [expr {[llength $values] / 2}]
+        puts [format "%-24s %6d %6.1f %6.1f %6.1f  %6.1f %6.1f %6.1f" $group [llength $values] \
+            [lindex $holds 0] [lindex $holds $middle] [lindex $holds end] \
+            [lindex $setups 0] [lindex $setups $middle] [lindex $setups end]]
+    }
+    puts "(each group: least, median and most)"
+}
+
+# Read the constraints with each port's budget corrected
+# A port with differences {hold setup} gets its minimum delay lowered by the
+# hold difference and its maximum delay raised by the setup difference, so
+# that a timer reading the first extraction sees each port path as the
+# second extraction times it.
+proc read_sdc_corrected {sdc differences} {
+    global port_differences
+    set port_differences $differences
+    foreach command {set_input_delay set_output_delay} {
+        rename $command ::uncorrected_$command
+        proc $command {args} "corrected_port_delay $command \$args"
+    }
+    set status [catch {read_sdc $sdc} message]
+    foreach command {set_input_delay set_output_delay} {
+        rename $command {}
+        rename ::uncorrected_$command $command
+    }
+    if {$status} {
+        error $message
+    }
+}
+
+proc corrected_port_delay {command arguments} {
+    global port_differences
+    set options {}
+    set positional {}
+    set sides {}
+    for {set index 0} {$index < [llength $arguments]} {incr index} {
+        set argument [lindex $arguments $index]
+        if {$argument in {-clock -reference_pin}} {
+            lappend options $argument [lindex $arguments [incr index]]
+        } elseif {$argument in {-min -max}} {
+            lappend sides $argument
+        } elseif {[string match -* $argument] && ![string is double -strict $argument]} {
+            lappend options $argument
+        } else {
+            lappend positional $argument
+        }
+    }
+    lassign $positional delay objects
+    if {![llength $sides]} {
+        set sides {-min -max}
+    }
+    set plain {}
+    foreach object $objects {
+        set name [expr {[catch {get_full_name $object} full] ? $object : $full}]
+        if {![dict exists $port_differences $name]} {
+            lappend plain $object
+            continue
+        }
+        lassign [dict get $port_differences $name] hold setup
+        foreach side $sides {
+            set shifted [expr {$side eq "-min" ? $delay - $hold : $delay + $setup}]
+            ::uncorrected_$command {*}$options $side $shifted [list $object]
+        }
+    }
+    if {[llength $plain]} {
+        foreach side $sides {
+            ::uncorrected_$command {*}$options $side $delay $plain
+        }
+    }
+}
