@@ -54,10 +54,56 @@ if {$cell_count == 0} {
     exit 1
 }
 
-# Judge hold buffers and threshold voltages
+# Report this level's own hold-buffer share
+# The limit holds for the assembled unit, the top with the slice placed
+# four times, so it is judged at the top from both levels' figures.
 set hold_share [expr {100.0 * $hold_area / $cell_area}]
-judge hold_buffers $hold_share [expr {$hold_share < $hold_share_limit}] \
-    [format "%.2f%% of %.1f um2 of cell area, limit under %.1f%%" $hold_share $cell_area $hold_share_limit]
+puts [format "FIGURE hold_buffers_own %.2f%% (%.1f of %.1f um2 of cell area in %s)" \
+    $hold_share $hold_area $cell_area $env(LEVEL)]
+if {[info exists env(CHECK_FIGURES_OUT)]} {
+    set figures [open $env(CHECK_FIGURES_OUT) w]
+    puts $figures "level $env(LEVEL)"
+    puts $figures "database $env(CHECK_DB)"
+    puts $figures [format "hold_area_um2 %.4f" $hold_area]
+    puts $figures [format "cell_area_um2 %.4f" $cell_area]
+    close $figures
+}
+
+# Judge the unit's hold-buffer share at the top
+if {$env(LEVEL) eq "lcr_top"} {
+    set slice_hold ""
+    set slice_cells ""
+    if {![info exists env(CHECK_SLICE_FIGURES)] || ![file exists $env(CHECK_SLICE_FIGURES)]} {
+        judge unit_hold_buffers 0 0 "the slice's figures were not found"
+    } else {
+        set figures [open $env(CHECK_SLICE_FIGURES)]
+        foreach line [split [read $figures] "\n"] {
+            regexp {^hold_area_um2 ([0-9.]+)$} $line -> slice_hold
+            regexp {^cell_area_um2 ([0-9.]+)$} $line -> slice_cells
+        }
+        close $figures
+        set copies 0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] eq "lcr_slice"} {
+                incr copies
+            }
+        }
+        if {$slice_hold eq "" || $slice_cells eq "" || $slice_cells <= 0 || $copies == 0} {
+            judge unit_hold_buffers 0 0 "the slice's figures in $env(CHECK_SLICE_FIGURES) could not be read, or no slice is placed"
+        } else {
+            set unit_hold [expr {$copies * $slice_hold + $hold_area}]
+            set unit_cells [expr {$copies * $slice_cells + $cell_area}]
+            set unit_share [expr {100.0 * $unit_hold / $unit_cells}]
+            puts [format "FIGURE hold_buffers_slice %.2f%% (%.1f of %.1f um2, counted %d times)" \
+                [expr {100.0 * $slice_hold / $slice_cells}] $slice_hold $slice_cells $copies]
+            judge unit_hold_buffers $unit_share [expr {$unit_share < $hold_share_limit}] \
+                [format "%.2f%% of the unit's %.1f um2 of cell area (%d slices and the top), limit under %.1f%%" \
+                $unit_share $unit_cells $copies $hold_share_limit]
+        }
+    }
+}
+
+# Judge threshold voltages
 set slvt_share [expr {100.0 * $slvt_count / $cell_count}]
 judge slvt_cells $slvt_share [expr {$slvt_share <= $slvt_share_limit}] \
     [format "%.2f%% of %d cells, limit %.1f%%" $slvt_share $cell_count $slvt_share_limit]
