@@ -71,6 +71,24 @@ puts [format "routed slack: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slac
 set port_differences [port_path_differences $own_slacks [port_path_slacks] $build_dir/5_eco_ports.txt]
 report_port_differences $port_differences
 
+# Give register endpoints near a miss the same correction
+# Paths from a slice into the spine's registers met in the repair's own
+# extraction and missed setup by 3.1 ps in sign-off's (top-f20). Endpoints
+# within 30 ps of a miss in sign-off's extraction get a clock pin margin of
+# the difference wherever the repair's extraction reads more slack.
+set near [near_endpoints 30]
+set signoff_endpoints [endpoint_slacks $near]
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/5_eco_own.spef
+}
+read_sdc $env(SDC)
+set endpoint_margins [endpoint_margins [endpoint_slacks $near] $signoff_endpoints $build_dir/5_eco_endpoints.txt]
+puts "register endpoints near a miss: [llength $near], clock pin margins: [dict size $endpoint_margins]"
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/5_eco_in.spef
+}
+read_sdc $env(SDC)
+
 # Take out hold buffers that the extracted wires do not need
 set route_report $build_dir/5_route_drc.rpt
 set last_route_report $route_report
@@ -90,6 +108,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     unset_dont_use [split $env(HOLD_CELLS) ,]
     remove_fillers
     read_sdc_corrected $env(SDC) $port_differences
+    apply_endpoint_margins $endpoint_margins
     if {[file exists $env(PNR_HOOKS)/eco.tcl]} {
         source $env(PNR_HOOKS)/eco.tcl
     } else {
@@ -107,6 +126,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
             -top_routing_layer $env(MAX_ROUTING_LAYER) -droute_end_iter 64 -verbose 1
     }
     unset_dont_touch $port_cells
+    remove_endpoint_margins $endpoint_margins
     set last_route_report $build_dir/5_eco_drc.rpt
     filler_placement [split $env(FILL_CELLS) ,]
     global_connect
@@ -163,8 +183,10 @@ if {[info exists env(HOLD_RETRIM)] && [info exists env(HOLD_TRIM_MARGIN)] && $la
             set_dont_touch $port_cells
             remove_fillers
             read_sdc_corrected $env(SDC) $port_differences
+            apply_endpoint_margins $endpoint_margins
             source $env(PNR_HOOKS)/eco.tcl
             unset_dont_touch $port_cells
+            remove_endpoint_margins $endpoint_margins
             set last_route_report $build_dir/5_eco_drc.rpt
             filler_placement [split $env(FILL_CELLS) ,]
             global_connect

@@ -115,3 +115,81 @@ proc corrected_port_delay {command arguments} {
         }
     }
 }
+
+# Register endpoints within reach of a miss
+# Endpoints at a block's pins are left out, since a clock pin margin there
+# would also fall on the port paths into the block, which the port budgets
+# already correct.
+proc near_endpoints {limit_ps} {
+    set pins [dict create]
+    foreach {kind corner} {max slow min fast} {
+        foreach path_end [find_timing_paths -path_delay $kind -corner $corner -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max [expr {$limit_ps * 1e-12}]] {
+            set pin [$path_end pin]
+            if {[$path_end is_output_delay] || ![$path_end is_check]} continue
+            if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+            dict set pins [get_full_name $pin] 1
+        }
+    }
+    return [dict keys $pins]
+}
+
+# Worst setup at SS and hold at FF at each endpoint, with the clock pin and
+# the clock uncertainty that each check takes, in ps
+proc endpoint_slacks {names} {
+    set slacks [dict create]
+    foreach name $names {
+        set pin [get_pins $name]
+        set setup [find_timing_paths -to $pin -path_delay max -corner slow -group_path_count 1]
+        set hold [find_timing_paths -to $pin -path_delay min -corner fast -group_path_count 1]
+        if {![llength $setup] || ![llength $hold]} continue
+        set clock_pin [get_full_name [[$setup target_clk_path] pin]]
+        set setup_uncertainty [expr {([$setup target_clk_arrival] - [$setup margin] - [$setup required] + [$setup check_crpr]) * 1e12}]
+        set hold_uncertainty [expr {([$hold required] - [$hold target_clk_arrival] - [$hold margin] - [$hold check_crpr]) * 1e12}]
+        dict set slacks $name [list [expr {[$hold slack] * 1e12}] [expr {[$setup slack] * 1e12}] \
+            $clock_pin $hold_uncertainty $setup_uncertainty]
+    }
+    return $slacks
+}
+
+# Clock pin margins from the endpoints' differences
+# Where the first extraction reads more slack than the second, the capture
+# register's clock pin gets the difference on top of its clock uncertainty,
+# for the largest difference among its endpoints.
+proc endpoint_margins {first second report} {
+    set margins [dict create]
+    set file [open $report w]
+    puts $file "endpoint hold_first hold_second setup_first setup_second"
+    dict for {name values} $second {
+        if {![dict exists $first $name]} continue
+        lassign [dict get $first $name] hold_first setup_first
+        lassign $values hold_second setup_second clock_pin hold_uncertainty setup_uncertainty
+        puts $file [format "%s %.2f %.2f %.2f %.2f" $name $hold_first $hold_second $setup_first $setup_second]
+        foreach {side difference uncertainty} [list -hold [expr {$hold_first - $hold_second}] $hold_uncertainty \
+                -setup [expr {$setup_first - $setup_second}] $setup_uncertainty] {
+            if {$difference <= 0} continue
+            set key [list $clock_pin $side]
+            if {![dict exists $margins $key] || [lindex [dict get $margins $key] 0] < $difference} {
+                dict set margins $key [list $difference $uncertainty]
+            }
+        }
+    }
+    close $file
+    return $margins
+}
+
+proc apply_endpoint_margins {margins} {
+    dict for {key values} $margins {
+        lassign $key clock_pin side
+        lassign $values difference uncertainty
+        set_clock_uncertainty $side [expr {$uncertainty + $difference}] [get_pins $clock_pin]
+    }
+    puts "clock pin margins: [dict size $margins] on register endpoints"
+}
+
+proc remove_endpoint_margins {margins} {
+    dict for {key values} $margins {
+        lassign $key clock_pin side
+        unset_clock_uncertainty $side [get_pins $clock_pin]
+    }
+}
