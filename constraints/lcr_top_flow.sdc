@@ -29,3 +29,24 @@ set_false_path -setup -to [get_ports {scan_out[*]}]
 # traversal inputs (top-f11), while a margin of 4 ps on every path took hold
 # buffers to 13.7% of cell area (top-f12).
 set_input_delay {*}$clk_outside -min -2.5 $trav_inputs
+
+# Traversal output budgets against the reference register's early arrival
+# On an output the layout timer takes the budget's reference register at the
+# late end of its variation for hold and at the early end for setup, where
+# sign-off takes the early end for hold and the late end for setup. On the
+# traversal outputs, whose slices share no clock path with the reference,
+# the layout timer therefore asks about 39 ps more hold and setup at FF than
+# sign-off, and about 70 ps more setup at SS (top-f16: trav0_out_record[1105]
+# at +66.8 ps of setup in sign-off and -3.7 ps in the flow on the same
+# parasitics). In top-f16, 12,351 hold buffers sat on these outputs, where
+# sign-off read 60 to 89 ps of hold at FF. Both budgets give 30 ps of that
+# back, so that the flow stays the stricter of the two at every corner. The
+# north outputs leave spine registers that share the register tree with the
+# reference, where the layout timer takes common-path credit that sign-off
+# does not: given the same 30 ps, hit_data[423] missed setup at SS by 2.5 ps
+# in sign-off (top-f20). The reference register exists only once the tree is
+# built.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_output_delay {*}$clk_outside -min 30 $trav_outputs
+  set_output_delay {*}$clk_outside -max 510 $trav_outputs
+}
