@@ -23,13 +23,6 @@ unset_path_exceptions -to [get_ports {scan_out[*]}]
 set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
-# Traversal inputs are repaired for hold against a minimum 2.5 ps earlier
-# than the budget's. In this two-corner session the flow read +2.5 ps of
-# hold at FF where sign-off, one corner a session, read -0.37 ps on 22
-# traversal inputs (top-f11), while a margin of 4 ps on every path took hold
-# buffers to 13.7% of cell area (top-f12).
-set_input_delay {*}$clk_outside -min -2.5 $trav_inputs
-
 # Traversal output budgets against the reference register's early arrival
 # On an output the layout timer takes the budget's reference register at the
 # late end of its variation for hold and at the early end for setup, where

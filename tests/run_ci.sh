@@ -49,6 +49,9 @@ step xcheck make xcheck xcheck-bad collision-bad THREADS="$threads"
 # routed slice's views, with the router's violations and the slack checked
 step flow make final THREADS="$flow_threads"
 step routed make check-routed check-routed-bad
+
+# Measure both extractions, and see the measures and the unit target fail on bad input
+step measures make rc-compare rc-compare-bad check-targets-bad TARGET_STAGE=6_final THREADS="$flow_threads"
 step constraints make check-constraints
 
 # Scan shift through every chain of each placed level, and the bad case

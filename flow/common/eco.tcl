@@ -36,26 +36,16 @@ if {[file exists $level_script]} {
 set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) \
     -clock $env(MIN_CLOCK_LAYER)-$env(MAX_ROUTING_LAYER)
 
-# Time the port paths on the repair's own extraction
+# Time on the extraction that sign-off runs
 # In a session with two corners, extraction leaves the timer without
 # parasitics, so they are written and read back for each corner before the
 # constraints place the port budgets on the register mean.
 source $env(FLOW_DIR)/common/extract.tcl
 source $env(FLOW_DIR)/common/port_corrections.tcl
-extract_parasitics -ext_model_file $env(RC_RULES)
-write_spef $build_dir/5_eco_own.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/5_eco_own.spef
-}
-read_sdc $env(SDC)
-report_parasitic_annotation
-puts [format "routed slack, own extraction: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
-set own_slacks [port_path_slacks]
-
-# Time on the extraction that sign-off runs
 extract_as_signoff $build_dir/5_eco_in.spef
+set signoff_spef $build_dir/5_eco_in.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/5_eco_in.spef
+    read_spef -corner $corner $signoff_spef
 }
 read_sdc $env(SDC)
 report_parasitic_annotation
@@ -63,31 +53,16 @@ set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 puts [format "routed slack: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 
-# Correct the repair's port budgets by the measured difference
+# Measure the repair's own extraction against it
 # The routed repair extracts for itself, and on port paths, which share no
 # clock path, its extraction moved hold and setup by up to 8 ps against
-# sign-off's. Each port path's budget is shifted by its own difference
-# while the repair runs, and by nothing elsewhere.
-set port_differences [port_path_differences $own_slacks [port_path_slacks] $build_dir/5_eco_ports.txt]
-report_port_differences $port_differences
-
-# Give register endpoints near a miss the same correction
-# Paths from a slice into the spine's registers met in the repair's own
-# extraction and missed setup by 3.1 ps in sign-off's (top-f20). Endpoints
-# within 30 ps of a miss in sign-off's extraction get a clock pin margin of
-# the difference wherever the repair's extraction reads more slack.
-set near [near_endpoints 30]
-set signoff_endpoints [endpoint_slacks $near]
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/5_eco_own.spef
-}
-read_sdc $env(SDC)
-set endpoint_margins [endpoint_margins [endpoint_slacks $near] $signoff_endpoints $build_dir/5_eco_endpoints.txt]
-puts "register endpoints near a miss: [llength $near], clock pin margins: [dict size $endpoint_margins]"
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/5_eco_in.spef
-}
-read_sdc $env(SDC)
+# sign-off's. While the repair runs, each port's budget is shifted by that
+# port's difference, and register endpoints within 30 ps of a miss get a
+# clock pin margin of the slack that the repair's extraction reads over
+# sign-off's: paths from a slice into the spine's registers met in the
+# repair's extraction and missed setup by 3.1 ps in sign-off's (top-f20).
+# The differences are measured again on the layout of each later repair.
+measure_repair_corrections $signoff_spef $build_dir/5_eco_own.spef routed
 
 # Take out hold buffers that the extracted wires do not need
 set route_report $build_dir/5_route_drc.rpt
@@ -97,6 +72,7 @@ if {[info exists env(HOLD_TRIM_MARGIN)]} {
     if {[llength $removed] || [llength $swapped]} {
         set route_report $build_dir/5_eco_trim_drc.rpt
         set last_route_report $route_report
+        set signoff_spef $build_dir/5_eco_trim.spef
     }
 }
 
@@ -106,6 +82,9 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     set port_cells [port_buffers]
     set_dont_touch $port_cells
     unset_dont_use [split $env(HOLD_CELLS) ,]
+    if {$signoff_spef ne "$build_dir/5_eco_in.spef"} {
+        measure_repair_corrections $signoff_spef $build_dir/5_eco_own_trim.spef trimmed
+    }
     remove_fillers
     read_sdc_corrected $env(SDC) $port_differences
     apply_endpoint_margins $endpoint_margins
@@ -168,35 +147,52 @@ if {$setup_slack < 0 || $hold_slack < 0} {
 # The routed repair of run top-f10 put 8,893 hold buffers on 1,327 endpoints
 # to mend a worst hold slack of -5.2 ps, and its final layout kept 23 ps of
 # hold slack at FF (78 at SS) behind hold buffers on traversal inputs that
-# missed setup. With HOLD_RETRIM set, the chains are timed and trimmed once
-# more on the repaired layout's extracted wires.
-if {[info exists env(HOLD_RETRIM)] && [info exists env(HOLD_TRIM_MARGIN)] && $last_route_report eq "$build_dir/5_eco_drc.rpt"} {
+# missed setup. So the chains are timed and trimmed again on the repaired
+# layout's extracted wires, for up to HOLD_RETRIM rounds. The trim's
+# reckoning can leave a few paths short once their wires are routed again
+# (hold -3.7 ps at the top in run top-f10), so what fails after a trim is
+# repaired once more, on corrections measured on that layout. A second round
+# took out a hold buffer of 10 ps at FF that the repair before it had put on
+# a traversal input missing setup by 0.5 ps at SS (trav1_in_record[1407]).
+set rounds [expr {[info exists env(HOLD_RETRIM)] && [info exists env(HOLD_TRIM_MARGIN)] ? $env(HOLD_RETRIM) : 0}]
+for {set round 1} {$round <= $rounds && $last_route_report eq "$build_dir/5_eco_drc.rpt"} {incr round} {
     source $env(FLOW_DIR)/common/hold_trim.tcl
+    if {![llength $removed] && ![llength $swapped]} break
+    set last_route_report $build_dir/5_eco_trim_drc.rpt
+    if {[sta::worst_slack -min] >= 0 && [sta::worst_slack -max] >= 0} break
+    measure_repair_corrections $build_dir/5_eco_trim.spef $build_dir/5_eco_own_round$round.spef round$round
+    source $env(FLOW_DIR)/common/port_buffers.tcl
+    set port_cells [port_buffers]
+    set_dont_touch $port_cells
+    remove_fillers
+    read_sdc_corrected $env(SDC) $port_differences
+    apply_endpoint_margins $endpoint_margins
+    source $env(PNR_HOOKS)/eco.tcl
+    unset_dont_touch $port_cells
+    remove_endpoint_margins $endpoint_margins
+    set last_route_report $build_dir/5_eco_drc.rpt
+    filler_placement [split $env(FILL_CELLS) ,]
+    global_connect
+    extract_as_signoff $build_dir/5_eco_out.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build_dir/5_eco_out.spef
+    }
+    read_sdc $env(SDC)
+    puts [format "after repair round %d: setup %.1f ps, hold %.1f ps" $round [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+# Trim the chains on paths that still miss setup
+# The last repair can leave a traversal input short of setup behind a hold
+# buffer that sign-off's extraction does not need: in top-f22, 26 inputs
+# missed setup at SS by up to 0.23 ps with 12 to 21 ps of hold at FF, each
+# behind a hold buffer of about 10 ps at FF. Only those chains are trimmed,
+# so that few wires are routed again.
+if {$rounds > 0 && [sta::worst_slack -max] < 0} {
+    set ::trim_setup_misses 1
+    source $env(FLOW_DIR)/common/hold_trim.tcl
+    set ::trim_setup_misses 0
     if {[llength $removed] || [llength $swapped]} {
         set last_route_report $build_dir/5_eco_trim_drc.rpt
-        # The trim's reckoning can leave a few paths short once their wires
-        # are routed again (hold -3.7 ps at the top in run top-f10), so what
-        # fails is repaired once more.
-        if {[sta::worst_slack -min] < 0 || [sta::worst_slack -max] < 0} {
-            source $env(FLOW_DIR)/common/port_buffers.tcl
-            set port_cells [port_buffers]
-            set_dont_touch $port_cells
-            remove_fillers
-            read_sdc_corrected $env(SDC) $port_differences
-            apply_endpoint_margins $endpoint_margins
-            source $env(PNR_HOOKS)/eco.tcl
-            unset_dont_touch $port_cells
-            remove_endpoint_margins $endpoint_margins
-            set last_route_report $build_dir/5_eco_drc.rpt
-            filler_placement [split $env(FILL_CELLS) ,]
-            global_connect
-            extract_as_signoff $build_dir/5_eco_out.spef
-            foreach corner {slow fast} {
-                read_spef -corner $corner $build_dir/5_eco_out.spef
-            }
-            read_sdc $env(SDC)
-            puts [format "after the second repair: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
-        }
     }
 }
 

@@ -88,6 +88,13 @@ foreach chain $chains {
         }
     }
     incr timed
+    # A trim of the paths that miss setup takes only chains on them
+    if {$fits && [info exists ::trim_setup_misses] && $::trim_setup_misses} {
+        set setup_end [find_timing_paths -through $end_pin -path_delay max -corner slow -group_path_count 1]
+        if {[llength $setup_end] != 1 || [$setup_end slack] >= 0} {
+            set fits 0
+        }
+    }
     if {$fits} {
         lappend usable $chain
     }

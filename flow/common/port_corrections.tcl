@@ -1,13 +1,24 @@
 # Port-path corrections for the routed repair
 
+# Worst of the path ends that a search returns, one for each path group
+proc worst_path_end {path_ends} {
+    set worst ""
+    foreach path_end $path_ends {
+        if {$worst eq "" || [$path_end slack] < [$worst slack]} {
+            set worst $path_end
+        }
+    }
+    return $worst
+}
+
 # Worst hold at FF and setup at SS of each timed port, in ps
 proc port_path_slacks {} {
     set slacks [dict create]
     foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
         set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
-        set hold [find_timing_paths $side $port -path_delay min -corner fast -group_path_count 1]
-        set setup [find_timing_paths $side $port -path_delay max -corner slow -group_path_count 1]
-        if {![llength $hold] || ![llength $setup]} continue
+        set hold [worst_path_end [find_timing_paths $side $port -path_delay min -corner fast -group_path_count 1]]
+        set setup [worst_path_end [find_timing_paths $side $port -path_delay max -corner slow -group_path_count 1]]
+        if {$hold eq "" || $setup eq ""} continue
         set hold_ps [expr {[$hold slack] * 1e12}]
         set setup_ps [expr {[$setup slack] * 1e12}]
         if {abs($hold_ps) > 1e5 || abs($setup_ps) > 1e5} continue
@@ -124,7 +135,7 @@ proc near_endpoints {limit_ps} {
     set pins [dict create]
     foreach {kind corner} {max slow min fast} {
         foreach path_end [find_timing_paths -path_delay $kind -corner $corner -group_path_count 100000 \
-                -endpoint_path_count 1 -slack_max [expr {$limit_ps * 1e-12}]] {
+                -endpoint_path_count 1 -slack_max $limit_ps] {
             set pin [$path_end pin]
             if {[$path_end is_output_delay] || ![$path_end is_check]} continue
             if {[get_property [get_cells -of_objects $pin] is_macro]} continue
@@ -140,9 +151,9 @@ proc endpoint_slacks {names} {
     set slacks [dict create]
     foreach name $names {
         set pin [get_pins $name]
-        set setup [find_timing_paths -to $pin -path_delay max -corner slow -group_path_count 1]
-        set hold [find_timing_paths -to $pin -path_delay min -corner fast -group_path_count 1]
-        if {![llength $setup] || ![llength $hold]} continue
+        set setup [worst_path_end [find_timing_paths -to $pin -path_delay max -corner slow -group_path_count 1]]
+        set hold [worst_path_end [find_timing_paths -to $pin -path_delay min -corner fast -group_path_count 1]]
+        if {$setup eq "" || $hold eq ""} continue
         set clock_pin [get_full_name [[$setup target_clk_path] pin]]
         set setup_uncertainty [expr {([$setup target_clk_arrival] - [$setup margin] - [$setup required] + [$setup check_crpr]) * 1e12}]
         set hold_uncertainty [expr {([$hold required] - [$hold target_clk_arrival] - [$hold margin] - [$hold check_crpr]) * 1e12}]
@@ -192,4 +203,37 @@ proc remove_endpoint_margins {margins} {
         lassign $key clock_pin side
         unset_clock_uncertainty $side [get_pins $clock_pin]
     }
+}
+
+# Measure the repair's own extraction against sign-off's
+# Sign-off's parasitics are read on entry and again on return. The port
+# differences and the clock pin margins are left for the next repair.
+proc measure_repair_corrections {signoff_spef own_spef tag} {
+    global env build_dir port_differences endpoint_margins
+    set signoff_ports [port_path_slacks]
+    set near [near_endpoints 30]
+    set signoff_endpoints [endpoint_slacks $near]
+
+    # Time on the repair's own extraction
+    if {[file exists $env(PNR_HOOKS)/own_extraction.tcl]} {
+        source $env(PNR_HOOKS)/own_extraction.tcl
+    } else {
+        extract_parasitics -ext_model_file $env(RC_RULES)
+    }
+    write_spef $own_spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $own_spef
+    }
+    read_sdc $env(SDC)
+    puts [format "own extraction (%s): setup %.1f ps, hold %.1f ps" $tag [sta::worst_slack -max] [sta::worst_slack -min]]
+    set port_differences [port_path_differences [port_path_slacks] $signoff_ports $build_dir/5_eco_ports_$tag.txt]
+    report_port_differences $port_differences
+    set endpoint_margins [endpoint_margins [endpoint_slacks $near] $signoff_endpoints $build_dir/5_eco_endpoints_$tag.txt]
+    puts "register endpoints near a miss: [llength $near], clock pin margins: [dict size $endpoint_margins]"
+
+    # Return to sign-off's extraction
+    foreach corner {slow fast} {
+        read_spef -corner $corner $signoff_spef
+    }
+    read_sdc $env(SDC)
 }

@@ -91,11 +91,13 @@ lcr_top_SETTINGS := \
 # 16,260 hold buffers (15.5% of cell area), mostly on traversal inputs, from
 # 5% of variation over both depths. With the trunk they came 218 and 498 ps,
 # and top-f11 kept 4,918 hold buffers (6.3%).
-# Hold repair aims at 1 ps (HOLD_MARGIN), with the traversal inputs' minimum
-# 2.5 ps earlier in the layout constraints: the flow read +2.5 ps where
-# sign-off read -0.37 ps at FF on 22 traversal inputs (top-f11), and 4 ps on
-# every path took hold buffers to 13.7% of cell area (top-f12). The hold trim
-# keeps 6 ps and runs again after the repair (HOLD_RETRIM).
+# Hold repair aims at 1 ps (HOLD_MARGIN), and the hold trim keeps 4 ps and
+# runs again after the repair, twice at most (HOLD_RETRIM). Until top-f21 the
+# trim kept 6 ps and the traversal inputs were repaired against a minimum
+# 2.5 ps earlier than the budget's, because the flow's own extraction read
+# those inputs' hold up to 8 ps better than sign-off's. With both reading
+# sign-off's parasitics, top-f21 kept +1.7 ps of hold at FF and missed setup
+# at SS by 0.8 ps on the same inputs in sign-off.
 lcr_top_LATE_SETTINGS := \
   MIN_CLOCK_LAYER=M5 \
   CLOCK_WIRE_LAYER=M5 \
@@ -114,8 +116,8 @@ lcr_top_LATE_SETTINGS := \
   HOLD_MARGIN=1 \
   HOLD_CELLS=HB1xp67_ASAP7_75t_L,HB2xp67_ASAP7_75t_L,HB3xp67_ASAP7_75t_L,HB4xp67_ASAP7_75t_L \
   HOLD_BUFFER_NAMES=hold* \
-  HOLD_TRIM_MARGIN=6 \
-  HOLD_RETRIM=1 \
+  HOLD_TRIM_MARGIN=4 \
+  HOLD_RETRIM=2 \
   ROUTING_ADJUSTMENT=0.25
 
 # The top needs the slice views before synthesis and the floorplan
