@@ -234,6 +234,75 @@ three on each address and data input. That is about 2% of the slice's cell
 area, against the limit of 7%.
 ``ring_clk`` has its own small tree along the ring.
 
+Traversal port window
+~~~~~~~~~~~~~~~~~~~~~
+
+A traversal input of the top is launched at the budget's reference register,
+a spine register at the end of the register tree, and captured by R_in at
+the end of the trunk and the slice tree. The two clock paths share no cell
+that sign-off credits on a port path, so it applies the 5% derate to both
+whole paths. Setup at SS takes the reference late and R_in early, and hold
+at FF takes the reference early and R_in late. With R the reference's
+insertion and C the insertion of R_in, the variation costs the window of a
+port path (its setup slack plus its hold slack)
+
+.. math::
+
+   0.05\,(R_{SS} + C_{SS}) + 0.05\,(R_{FF} + C_{FF})
+
+.. table:: Clock insertion on a traversal input, top-f16 on slice-f13
+
+   ======================================== ======= =======
+   Part                                     SS (ps) FF (ps)
+   ======================================== ======= =======
+   delay chain ahead of the register tree   223     106
+   register tree to the reference           287     159
+   R, reference register                    510     265
+   trunk to the slice pin                   200     149
+   slice tree to R_in                       246     169
+   C, R_in                                  446     318
+   cost of variation                        48      29
+   ======================================== ======= =======
+
+The spine's registers are held back by the delay chain to the slice pins'
+arrival plus the slices' own insertion, less 15 ps, so R follows C. A
+picosecond taken off C therefore takes a picosecond off R as well, and gives
+the window about 0.1 ps at SS and 0.06 ps at FF. The window left at the top
+was +2.7 ps of setup at SS and +2.9 ps of hold at FF (top-f16), with one
+hold buffer of about 12 ps at FF on most traversal inputs.
+
+The least depth of each part follows from its buffer delays and distances.
+
+- Trunk. The farthest slice pin lies 413 um from the ``clk`` port, and the
+  trunk of top-f16 reaches it through a root, four ``BUFx12f`` stages of 16 to
+  44 ps at SS and a 30 ps delay cell. Most of a stage's delay is wire. M7 has
+  0.65 times M5's resistance per micron, so a trunk held to M6 and M7 needs
+  one stage less, and the tree builder's estimate put the pins at 196 ps
+  against 219 ps on M5 on the same placement.
+- Slice tree. Each of the 56 clock gates serves one lane's record bits in a
+  strip over the full 250 um, so a gated branch needs the gate and about
+  three levels below it. Clusters of 40 sinks over 30 um, in place of 24 over
+  15 um, leave fewer leaves and one level less on most branches, about 10 ps
+  at SS.
+- Register tree. The spine's own tree takes about 290 ps at SS and lies
+  behind the delay chain, so it does not bound R while the chain is longer
+  than zero.
+
+Together these take about 35 ps off C and R at SS, which widens the window
+by about 3.5 ps at SS and 2 ps at FF.
+
+An early input stage would put R_in, R1 and R2 (6,240 of the slice's 12,035
+registers, since records pass the three with no logic between them) on a
+branch that arrives early by an offset. The register mean then moves by
+about half the offset, so R_in comes half the offset ahead of the mean from
+which the port budgets count. The offset must stay under 83 ps at SS, so
+that R_in and R_out stay within sign-off's 41.65 ps of the mean, and the
+skew across both levels stays under 120 ps with it. Every path from the
+early group to a later register then loses the whole offset (0.6 of it at
+FF) of hold. In slice-f14, 2,607 of the 4,687 such endpoints have under
+40 ps of hold at FF, and R2 drives 9,728 register-file write data pins,
+while the traversal inputs gain only half the offset.
+
 Floorplan
 ---------
 
