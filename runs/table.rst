@@ -5,7 +5,10 @@ Each row is one run of the flow. Setup figures are at the slow corner in
 ``func``, with ideal clocks until the clock tree exists. Hold is at the fast
 corner once the flow loads it; placement runs load the slow corner only, so
 their hold column is empty. Area is the placed cell area without macros or
-slices. A run record with the
+slices; from slice-f14 and top-f20 on it is the cell area that the target
+check divides the hold buffers by, the overflow column of the runs from slice-f14 and top-f20 on was not
+read, and the DRC column of slice-f14, slice-f15 and top-f20 to top-f22 is
+empty because those layouts were not checked for it. A run record with the
 same name gives the cause and the fix where a run decided something.
 
 .. table:: Runs
@@ -78,6 +81,13 @@ same name gives the cause and the fix where a run decided something.
    top-f17   lcr_top   final          0.0       0.0       +2.8      0        0     5,951      closure-port-hold
    top-f18   lcr_top   final          0.0       0.0       -0.9      0        0     5,977      closure-port-hold
    top-f19   lcr_top   final          0.0       0.0       +2.8      0        0     5,990      closure-port-hold
+   slice-f14 lcr_slice final          +33.5     0.0       +3.9      —        —     9,542      closure-unit-hold
+   top-f20   lcr_top   final          -3.1      -24.9     -0.0      —        —     5,928      closure-unit-hold
+   top-f21   lcr_top   final          -0.5      not read  -0.7      —        —     5,982      closure-unit-hold
+   slice-f15 lcr_slice final          +30.3     0.0       +3.9      —        —     9,548      closure-unit-hold
+   top-f22   lcr_top   final          -0.2      not read  +3.6      —        —     6,283      closure-unit-hold
+   slice-f16 lcr_slice final          +30.3     0.0       +3.2      —        0     9,549      closure-unit-hold
+   top-f23   lcr_top   final          +1.5      0.0       +3.0      —        0     5,773      closure-unit-hold
    ========= ========= ============== ========= ========= ========= ======== ===== ========== ==================
 
 The clean-checkout ``make signoff`` of commit c560f33 rebuilt slice-f13 and
