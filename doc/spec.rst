@@ -300,8 +300,9 @@ that R_in and R_out stay within sign-off's 41.65 ps of the mean, and the
 skew across both levels stays under 120 ps with it. Every path from the
 early group to a later register then loses the whole offset (0.6 of it at
 FF) of hold. In slice-f14, 2,607 of the 4,687 such endpoints have under
-40 ps of hold at FF, and R2 drives 9,728 register-file write data pins,
-while the traversal inputs gain only half the offset.
+40 ps of hold at FF, and R2 reaches the register files' write data pins
+over 9,728 register-to-pin paths, while the traversal inputs gain only half
+the offset.
 
 Floorplan
 ---------

@@ -203,8 +203,9 @@ against 260.6 to 282.2 ps and 7 to 9), which lengthens the paths that the
 window pays for, and left the 4,096 R1 and R2 clock pins behind their
 clock gates timed as ideal. The paths also bound the offset from the other
 side: in slice-f14, 2,607 of the 4,687 endpoints fed by R_in, R1 and R2
-that lie on later registers have under 40 ps of hold at FF, and R2 drives
-9,728 register-file write data pins. Not taken further.
+that lie on later registers have under 40 ps of hold at FF, and R2 reaches
+the register files' write data pins over 9,728 register-to-pin paths. Not
+taken further.
 
 Attempt C, the flow's own margins on the inputs, as in top-f22 above. Run
 ``attC`` dropped them on top-f21's placement: the top came out of the
