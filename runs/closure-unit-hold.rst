@@ -215,6 +215,20 @@ that the second repair had put on an input missing setup
 (``trav1_in_record[1407]``: +14.7 ps of hold at FF), which led to the
 second trim round.
 
+Flat timing
+-----------
+
+``make flat-timing`` on sign-off's netlists and parasitics of slice-f16 and
+top-f23 (the runs of sign-off's slack alone), every case passing:
+
+.. code-block:: text
+
+   PASS  setup func SS                worst slack 11.4 ps, paths in func_SS_setup.rpt
+   PASS  hold func FF                 worst slack 3.1 ps, paths in func_FF_hold.rpt
+   PASS  insertion SS                 latest clk arrival 514.8 ps at 53367 pins, limit 640 ps
+   PASS  skew SS                      clk arrivals spread 37.6 ps across both levels, limit 120 ps
+   PASS  hold shift FF                worst slack 4.1 ps, paths in shift_FF_hold.rpt
+
 What was not checked
 --------------------
 
