@@ -229,6 +229,14 @@ top-f23 (the runs of sign-off's slack alone), every case passing:
    PASS  skew SS                      clk arrivals spread 37.6 ps across both levels, limit 120 ps
    PASS  hold shift FF                worst slack 4.1 ps, paths in shift_FF_hold.rpt
 
+Clean clone
+-----------
+
+A clean clone of commit 315efa4 ran ``.ci/run`` with an empty ``HOME`` on
+seven cores, beside a sign-off run: 13 of 13 steps passed in 70 minutes,
+31 of them in the flow. Its final DEFs are byte for byte those of slice-f16
+and top-f23 (SHA-256 d99e4d37e7ae0cfd... and b8b939441b3bea2e...).
+
 What was not checked
 --------------------
 
