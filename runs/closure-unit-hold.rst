@@ -237,9 +237,32 @@ seven cores, beside a sign-off run: 13 of 13 steps passed in 70 minutes,
 31 of them in the flow. Its final DEFs are byte for byte those of slice-f16
 and top-f23 (SHA-256 d99e4d37e7ae0cfd... and b8b939441b3bea2e...).
 
+Whole sign-off run of top-f23
+-----------------------------
+
+One ``signoff run --record`` of every check on top-f23 was stopped after
+about 2 hours 45 minutes, with the constraint audit at SS still running in
+both modes, so that this pass could be submitted. Every group that had
+ended passed:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, equiv, bench, crossings, coverage, rtl,
+         placement, gatesim, power, grid, macros, parasitics, electrical,
+         corners, slack, mutants, ir, lvs, routing, drc (23 groups)
+   N/A   frozen, rebuilt, antenna
+   PASS  drc          3 of 3 items passed, 3314 s
+           note: the deck ran on 281 of the die's 1404 windows; --seed draws others
+
+The top's static IR drop read 0.76% on VDD and 1.27% on VSS. The groups
+clocks, sdc, constrained, exceptions, levels, goals, faults and record did
+not end, and the run wrote no figures to ``runs/signoff.csv``.
+
 What was not checked
 --------------------
 
 Attempts A, B and C were not signed off. Sign-off's slack alone ran on
-slice-f16 and top-f23; the whole sign-off runs of both, ``make signoff`` on
-a clean checkout and the release runs are not part of this record.
+slice-f16, whose whole sign-off run is still to come, and the whole run of
+top-f23 did not end (above). ``make signoff`` on a clean checkout, the
+recorded runs of both layouts and the release runs are not part of this
+record.
