@@ -207,11 +207,13 @@ FLAT_CASES := func:SS func:TT func:FF shift:SS shift:TT shift:FF
 INSERTION_LIMIT := 640
 # cores for each sign-off run; the flow's own thread count stays pinned
 SIGNOFF_JOBS ?= 8
+# extra options of each sign-off run, e.g. "--release --record" for a release
+SIGNOFF_FLAGS ?=
 SKEW_LIMIT := 120
 .PHONY: signoff signoff-lcr_slice signoff-lcr_top flat-timing ir-both-levels check-targets-final
 
 signoff-lcr_slice signoff-lcr_top: signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$*
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$*
 
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
