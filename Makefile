@@ -207,7 +207,9 @@ FLAT_CASES := func:SS func:TT func:FF shift:SS shift:TT shift:FF
 INSERTION_LIMIT := 640
 # cores for each sign-off run; the flow's own thread count stays pinned
 SIGNOFF_JOBS ?= 8
-# extra options of each sign-off run, e.g. "--release --record" for a release
+# extra options of each sign-off run: --record writes the figures to
+# runs/signoff.csv, and --release (in a run of its own, on a checkout that
+# holds that record) applies the release bars
 SIGNOFF_FLAGS ?=
 SKEW_LIMIT := 120
 .PHONY: signoff signoff-lcr_slice signoff-lcr_top flat-timing ir-both-levels check-targets-final
