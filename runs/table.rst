@@ -94,3 +94,7 @@ The clean-checkout ``make signoff`` of commit c560f33 rebuilt slice-f13 and
 top-f16 byte for byte, so it has no rows of its own; its sign-off runs and
 closing lines are in record clean-signoff, with the release runs of both
 levels on the same clone (release 1.0.1, tag ``v1.0.1``).
+
+The clean-checkout ``make signoff`` of commit a5ee874 rebuilt slice-f16 and
+top-f23 byte for byte, so it has no rows of its own either; its recorded
+sign-off runs and closing lines are in record release-1.1.
