@@ -53,6 +53,10 @@ eq_env = env $($(1)_ENV) \
 .PHONY: eqcheck eqcheck-lcr_slice eqcheck-lcr_top eqcheck-bad eqcheck-inputs-lcr_slice eqcheck-inputs-lcr_top
 eqcheck: eqcheck-lcr_slice eqcheck-lcr_top eqcheck-bad
 
+# the project's own name for the equivalence check, which other files use
+.PHONY: equivalence
+equivalence: eqcheck
+
 # reference, stages and candidate
 eqcheck-inputs-lcr_slice eqcheck-inputs-lcr_top: eqcheck-inputs-%:
 	@$(call eq_env,$*) tools/eqcheck.sh prepare
