@@ -67,7 +67,7 @@ done
 step floorplan make check-floorplan THREADS="$threads"
 
 # Final netlist of each level against the RTL
-step equivalence make eqcheck lcr_slice_EQ_STAGE=final lcr_top_EQ_STAGE=final THREADS="$threads"
+step equivalence make equivalence lcr_slice_EQ_STAGE=final lcr_top_EQ_STAGE=final THREADS="$threads"
 
 echo
 if [ "$failed" -gt 0 ]; then
