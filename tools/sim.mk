@@ -44,3 +44,39 @@ collision-bad:
 	  grep -m1 'read and write of row' $(COLLISION_DIR)/collision.log; \
 	  echo "collision-bad: the collision was caught, as it must be"; \
 	else tail -n 5 $(COLLISION_DIR)/collision.log; echo "collision-bad: the check missed a collision"; exit 1; fi
+
+# Command spacing on the configuration ring, on every slice over many clk
+# and ring_clk phases
+RING_SPACING_DIR := $(BUILD)/ring_spacing
+RING_SPACING_ARGS = -f tests/ring_spacing.f --top lcr_ring_spacing_tb --seed 1 --threads $(THREADS) +period_ns=0.833
+
+# Run the ring spacing bench and read its verdict
+define run_ring_spacing
+	@echo "ring spacing bench in $(1)"
+	@cd $(1) && $(SIM_RUN) $(RING_SPACING_ARGS) > ring_spacing.log 2>&1; echo "exit $$?" >> ring_spacing.log
+	@tail -n 3 $(1)/ring_spacing.log
+endef
+
+.PHONY: ring-spacing ring-spacing-bad
+ring-spacing:
+	@rm -rf $(RING_SPACING_DIR)/good && mkdir -p $(RING_SPACING_DIR)/good
+	@cp -r rtl tb model tests $(RING_SPACING_DIR)/good/
+	$(call run_ring_spacing,$(RING_SPACING_DIR)/good)
+	@grep -qx 'BENCH PASS' $(RING_SPACING_DIR)/good/ring_spacing.log && grep -qx 'exit 0' $(RING_SPACING_DIR)/good/ring_spacing.log \
+	  || { echo "ring-spacing: FAILED, see $(RING_SPACING_DIR)/good/ring_spacing.log"; exit 1; }
+	@echo "ring-spacing: served four ring cycles after a read or write, busy at two and three"
+
+# The bad case must fail at four ring cycles after a write, so that the
+# bench is seen to catch the old rule. A run that fails for another reason
+# does not count.
+ring-spacing-bad:
+	@rm -rf $(RING_SPACING_DIR)/bad && mkdir -p $(RING_SPACING_DIR)/bad
+	@cp -r rtl tb model tests $(RING_SPACING_DIR)/bad/
+	@patch -s -d $(RING_SPACING_DIR)/bad -p1 < tests/cases/ring_write_busy.patch
+	$(call run_ring_spacing,$(RING_SPACING_DIR)/bad)
+	@if grep -qx 'BENCH PASS' $(RING_SPACING_DIR)/bad/ring_spacing.log || grep -qx 'exit 0' $(RING_SPACING_DIR)/bad/ring_spacing.log \
+	  || ! grep -q '^BENCH FAIL' $(RING_SPACING_DIR)/bad/ring_spacing.log \
+	  || ! grep -q 'ERROR.*write then [a-z]* at 4 ring cycles' $(RING_SPACING_DIR)/bad/ring_spacing.log; then \
+	  echo "ring-spacing-bad: the bench missed the old rule, see $(RING_SPACING_DIR)/bad/ring_spacing.log"; exit 1; \
+	else grep -m1 'ERROR.*write then [a-z]* at 4 ring cycles' $(RING_SPACING_DIR)/bad/ring_spacing.log; \
+	  echo "ring-spacing-bad: the old rule was caught, as it must be"; fi
