@@ -59,6 +59,8 @@ module lcr_ring_station
   logic                 busy;
   logic                 launch_write;
   logic                 complete;
+  logic                 write_done;
+  logic                 free;
   logic [RING_BITS-1:0] header_word;
   logic [RING_BITS-1:0] next_word;
   logic                 serve;
@@ -69,11 +71,17 @@ module lcr_ring_station
   assign addressed = is_header && (ring_in[12:11] == slice_id);
   assign station_reset = ring_reset || main_reset_ring;
 
-  // Decide on a command to this slice
-  assign take_write = addressed && (op == OP_WRITE) && !in_flight && !station_reset;
-  assign take_read = addressed && (op == OP_READ) && !in_flight && !station_reset;
-  assign give_read = addressed && (op == OP_FETCH) && !in_flight && !station_reset && read_valid;
-  assign busy = (op != OP_NONE) && (in_flight || main_reset_ring);
+  // Decide on a command to this slice. A write sends its request with its
+  // data word, one ring cycle after its header, so the station takes the
+  // next command on the edge at which a write completes; after a read it
+  // waits for the edge after completion. Either way a command whose header
+  // comes four ring cycles after the last taken one is served.
+  assign write_done = complete && !held_read;
+  assign free = !in_flight || write_done;
+  assign take_write = addressed && (op == OP_WRITE) && free && !station_reset;
+  assign take_read = addressed && (op == OP_READ) && free && !station_reset;
+  assign give_read = addressed && (op == OP_FETCH) && free && !station_reset && read_valid;
+  assign busy = (op != OP_NONE) && (!free || main_reset_ring);
 
   // Start a write once its data word arrives
   assign launch_write = write_armed && !station_reset;

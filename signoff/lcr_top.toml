@@ -23,6 +23,12 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
+# command spacing on the configuration ring, on every slice over many phases
+[[extra_bench]]
+top = "lcr_ring_spacing_tb"
+files = ["model/lcr_model.sv", "tb/lcr_bench_pkg.sv", "tests/ring_spacing_tb.sv"]
+plusargs = ["+seed=13"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lcr_top_func.sdc"]

@@ -45,6 +45,9 @@ done
 # the register-file models must catch a read and a write of one row
 step xcheck make xcheck xcheck-bad collision-bad THREADS="$threads"
 
+# Command spacing on the ring, and the old station rule as its bad case
+step ring_spacing make ring-spacing ring-spacing-bad THREADS="$threads"
+
 # Flow at full size to the final layout of each level, the top on the
 # routed slice's views, with the router's violations and the slack checked
 step flow make final THREADS="$flow_threads"
