@@ -298,7 +298,7 @@ proc reach {net} {
                 lappend found [list block "[$inst getName]/$pin"]
             } elseif {$pin eq "SI"} {
                 lappend found [list flop $inst]
-            } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            } elseif {[regexp {^(?:CK)?(BUF|INV)} [[$inst getMaster] getName]]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                         lappend nets [$out getNet]

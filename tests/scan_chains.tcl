@@ -33,7 +33,7 @@ proc chain_loads {net inverted} {
                 }
             } elseif {$pin eq "SI"} {
                 lappend found [list flop $inst $inverted]
-            } elseif {[regexp {^(BUF|HB|INV)} [$master getName] -> kind]} {
+            } elseif {[regexp {^(?:CK)?(BUF|HB|INV)} [$master getName] -> kind]} {
                 set output [$inst findITerm Y]
                 if {$output ne "NULL" && [$output getNet] ne "NULL"} {
                     lappend pending [list [$output getNet] [expr {$inverted ^ ($kind eq "INV")}]]

@@ -38,7 +38,7 @@ proc scan_loads {net} {
                 if {!$inverted} {
                     lappend found [list flop $inst $net]
                 }
-            } elseif {[regexp {^(BUF|INV)} $master kind]} {
+            } elseif {[regexp {^(?:CK)?(BUF|INV)} $master -> kind]} {
                 set output [$inst findITerm Y]
                 if {[$output getNet] ne "NULL"} {
                     lappend queue [list [$output getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]]
@@ -146,7 +146,7 @@ set again 1
 while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [[$inst getMaster] getType] ne "CORE"} continue
+        if {![regexp {^(?:CK)?(BUF|INV)} [[$inst getMaster] getName]] || [[$inst getMaster] getType] ne "CORE"} continue
         set output [$inst findITerm Y]
         set net [$output getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
