@@ -244,17 +244,19 @@ each pin to every reset synchronizer of the unit is bounded to 1,666 ps (two
    ============== ====================================== ========================================
    Reset          Internal reset asserted                Internal reset released
    ============== ====================================== ========================================
-   ``rst_n``      from the second rising ``clk`` edge    after the fourth rising ``clk`` edge
-                  after the pin falls                    after the pin rises
-   ``ring_rst_n`` the same in ``ring_clk`` edges         the same in ``ring_clk`` edges
+   ``rst_n``      from the first to the fourth rising    after the third to the sixth rising
+                  ``clk`` edge after the pin falls       ``clk`` edge after the pin rises
+   ``ring_rst_n`` from the first to the third rising     after the third to the fifth rising
+                  ``ring_clk`` edge after the pin falls  ``ring_clk`` edge after the pin rises
    ============== ====================================== ========================================
 
 You must hold each reset for at least four ``ring_clk`` cycles (40 ns, 48
 ``clk`` cycles) with both clocks running. At power-up, start both clocks and
-assert both resets together. After ``rst_n`` rises, the first step result
-that a slice processes is the one captured at the fifth rising ``clk`` edge,
-and ring commands are answered busy until the fourth rising ``ring_clk``
-edge. After a ring reset alone, read ``control`` back or write it again. The
+assert both resets together. The spine and the slices need not leave a
+reset on the same edge. After ``rst_n`` rises, the first step result that
+every slice processes is the one captured at the seventh rising ``clk``
+edge. Ring commands can be answered busy up to the fifth rising ``ring_clk``
+edge and are served from the sixth. After a ring reset alone, read ``control`` back or write it again. The
 Dodger-LCR interface, section Resets, gives the cases of one reset in the
 middle of a ring access. ``test_mode`` must be 0 in use, or the reset
 synchronizers are bypassed.
@@ -266,7 +268,9 @@ Test
 set both to 1 and run both clocks at 10 ns. With ``test_mode`` high the
 resets bypass their synchronizers, so the tester drives them directly. While
 ``scan_en`` is high every register file has its read and write enables held
-low, so shift never changes a pool or a queue.
+low, so shift never writes a register file. Every scan flop, the pointers
+and counts and the queue's output buffer among them, takes the chains' data,
+so reset the unit after shift.
 
 Every flop is a scan flop except the first stage of each synchronizer and
 the reset synchronizer cells. The scan flop has only an inverted output, so a

@@ -168,12 +168,14 @@ ACTIVE lanes:
 DROP and EMPTY lanes at the input are freed. DROP lanes are counted. A DONE
 lane that is not retired leaves as DONE and can be retired on a later step.
 
-While the slice's ``clk`` side is in reset, every output lane is EMPTY. The
-record bits of an EMPTY output lane are all zeros, except in the one cycle
-after the first edge of the internal reset, when they may still hold the
-previous records. A step captured at an edge at which the internal reset is
-asserted is discarded, so the first step that is processed after ``rst_n``
-rises is the one captured at the fifth rising edge after it.
+While the slice's ``clk`` side is in reset, every output lane is EMPTY with
+an all-zero record. The output lanes turn EMPTY at the first rising ``clk``
+edge after the internal reset is asserted, and their record bits turn zero
+one edge later. A step captured at an edge at which the internal reset is
+asserted is discarded. The internal reset is released after the third to the
+sixth rising edge after ``rst_n`` rises, not always on the same edge in
+every slice, so the first step that every slice processes is the one
+captured at the seventh rising edge.
 
 Ray pool
 --------
@@ -217,15 +219,23 @@ buffer. So one slice whose pool is full holds up only the words that carry a
 record for it. Records of one slice keep their issue order. Records of
 different slices are not ordered against each other.
 
-Return. ``hit_valid`` is a register. Each return word carries, in slot ``k``,
-the oldest hit record of slice ``k`` that the spine holds, or all zeros when
-it has none. ``hit_valid`` is high when any slot is valid, and ``hit_data``
+Return. ``hit_valid`` is a register. Slot ``k`` of a return word holds the
+oldest hit record of slice ``k`` that the spine held when the word was
+formed, or all zeros. A word keeps its slots while it waits, and a record
+that arrives meanwhile goes into a later word. ``hit_valid`` is high when any slot is valid, and ``hit_data``
 is all zeros while ``hit_valid`` is low. A word is taken on each edge at which
 ``hit_valid`` and ``hit_ready`` are high. Records of one slice keep their
 order. How records of different slices share words is free.
 
 The north slices (0 and 2) are one register from the spine's stream buffers
 and the south slices (1 and 3) two, through a station with a skid buffer.
+With nothing ahead of it, a record accepted at the issue port at edge ``e``
+is taken by a north slice at edge ``e + 2`` and by a south slice at
+``e + 3``. A hit record taken from a north slice at edge ``h`` can leave in a
+word taken at ``h + 2`` (``h + 3`` from a south slice). On each path the
+spine holds at most four records of a north slice and six of a south slice.
+Each path of the spine moves one record of each slice per cycle, so the rate
+at each port is set by its partner and by the slices' pools and queues.
 
 Configuration ring
 ------------------
@@ -261,22 +271,29 @@ matches the header changes the command.
 - A write takes the data word as write data. It is taken (ack) when the
   station has no access in flight and its ``clk`` side is out of reset, and
   is then carried out on the ``clk`` side some cycles later. Otherwise it is
-  dropped and answered with busy and ack.
+  dropped and answered with busy and ack. A write of ``control`` changes
+  both enables on the same step.
 - A read is taken under the same rule and copies the addressed register on
   the ``clk`` side into the station's read buffer.
 - A fetch is never dropped. If the last read has completed, the station puts
   the read buffer into the data word and sets data. If an access is in
   flight, or the station sees ``rst_n`` asserted, it sets busy and returns no
-  data. The data word otherwise passes unchanged.
+  data. When no read has completed since ``ring_rst_n``, or the last read
+  was cut off, the fetch gets ack alone and its data word passes unchanged.
 - A no-operation header to the slice gets ack, reports and clears abort, and
   is never busy.
 - abort is set in the header of the first command to the slice after an
-  access was cut off by ``rst_n``, and is then cleared.
+  access was cut off by ``rst_n``, and is then cleared. A command that
+  reaches the station on the edge at which the access is cut off does not
+  report it. The next command does.
 
-An access completes within ``2 x ring_clk + 4 x clk`` plus synchronizer
-uncertainty, which is under four ``ring_clk`` cycles. A fetch sent four
-ring cycles after its read returns the data. Two commands to the same slice in a row
-need four ring cycles between their headers, or the second is answered busy.
+A read completes within ``2 x ring_clk + 4 x clk`` plus synchronizer
+uncertainty after its header, and a write one ``ring_clk`` cycle later,
+since its request leaves with the data word. Both complete in under four
+``ring_clk`` cycles. A command to the same slice whose header comes one to
+three ``ring_clk`` cycles after the header of a taken read or write is
+answered busy. From four cycles on, it is served, so a fetch sent four ring
+cycles after its read returns the data.
 
 .. table:: Slice registers
 
@@ -310,9 +327,13 @@ Resets
 level each reset passes a two-stage synchronizer and then two plain register
 stages on the clock of its side, so both assertion and release are
 synchronous there. On the ``clk`` side the internal reset is asserted from
-the second rising ``clk`` edge after ``rst_n`` falls and released after the
-fourth rising edge after ``rst_n`` rises. On the ``ring_clk`` side the same
-counts hold in ``ring_clk`` edges.
+the first to the fourth rising ``clk`` edge after ``rst_n`` falls and
+released after the third to the sixth rising edge after ``rst_n`` rises. On
+the ``ring_clk`` side it is asserted from the first to the third rising
+``ring_clk`` edge after ``ring_rst_n`` falls and released after the third to
+the fifth after it rises. The spine and the slices need not change on the
+same edge. The Dodger-LCR specification, section Configuration ring,
+crossings and resets, derives these ranges.
 
 .. table:: What each reset does
 
@@ -323,9 +344,10 @@ counts hold in ``ring_clk`` edges.
                  cleared. ``issue_ready`` and ``hit_valid`` are low, every
                  traversal output lane is EMPTY, and traversal inputs are
                  discarded. Rays inside the unit are lost.
-   ring_rst_n    Every ring register is cleared, so ``ring_out`` is 0 and words
-                 at ``ring_in`` are discarded. Read buffers and abort flags are
-                 cleared.
+   ring_rst_n    Every ring register is cleared, and words at ``ring_in`` are
+                 discarded. ``ring_out`` turns 0 at the first rising
+                 ``ring_clk`` edge after the internal reset is asserted. Read
+                 buffers and abort flags are cleared.
    ============= ================================================================
 
 Each reset must be held for at least four ``ring_clk`` cycles (40 ns, 48
@@ -348,13 +370,17 @@ own synchronizer.
 - Both together: both sides are cleared, and ``control`` returns to its reset
   value.
 
-Commands that reach a station while its view of ``rst_n`` is asserted are
-answered busy. The view is asserted from the third rising ``ring_clk`` edge
-after ``rst_n`` falls at the latest, and it lasts until the fourth rising
-``ring_clk`` edge after ``rst_n`` rises.
+Reads, writes and fetches that reach a station while its view of ``rst_n``
+is asserted are answered busy. The view is asserted from the first to the
+third rising ``ring_clk`` edge after ``rst_n`` falls. After ``rst_n`` rises,
+the last edge at which a command can be answered busy is the third to the
+fifth rising ``ring_clk`` edge, and a command is served from the sixth at
+the latest. ``ring_rst_n`` does not change a station's view of ``rst_n``.
 
 Test
 ----
 
 ``test_mode`` and ``scan_en`` are 0 in use. In scan shift every memory's read
-and write enables are held low, so shift never changes a pool or a queue.
+and write enables are held low, so shift never writes a register file. Every
+scan flop, the pointers and counts and the queue's output buffer among them,
+takes the chains' data, so reset the unit after shift.

@@ -187,12 +187,39 @@ periods (1.67 ns) of the unit's pin, and within one period of a slice's pin
 inside the slice. The path to the north slices runs up to 530 um, and one
 period for the whole path missed by up to 62 ps at global route.
 
+The edges at which each part of the unit changes its internal reset follow
+from that bound and from the clock insertion. Count rising edges at the
+clock pin, with the reset pin changing after edge 0 and no later than edge 1.
+The change reaches a synchronizer up to two ``clk`` periods later, while each
+clock edge reaches it later than at the pin by its insertion, which is under
+the 640 ps limit and far more than a flop's setup time. So the first stage of
+a ``clk`` synchronizer takes the change at edge 0 (a synchronizer whose reset
+path is shorter than its insertion) to edge 3. The internal reset follows one
+edge later on assertion and three edges later on release.
+
+.. table:: Internal reset edges, counted at the clock pin
+
+   ================================ ================= =====================
+   Reset                            Asserted from     Released after
+   ================================ ================= =====================
+   ``clk`` side, from ``rst_n``     edge 1 to 4       edge 3 to 6
+   ``ring_clk`` side, either reset  edge 1 to 3       edge 3 to 5
+   ================================ ================= =====================
+
+On the ``ring_clk`` side two ``clk`` periods are under a fifth of the 10 ns
+period, so the first stage takes the change at edge 0 to 2. The ``ring_clk``
+row holds for ``ring_rst_n`` and for a station's view of ``rst_n``. The spine
+and the four slices need not change on the same edge. The first step that
+every slice processes after ``rst_n`` rises is therefore the one captured at
+edge 7, and a station answers a command busy for its view of ``rst_n`` at
+edge 5 at the latest and serves it from edge 6.
+
 The minimum reset length follows from these rules. After a reset starts, the
 acknowledge stops changing within four ``clk`` cycles (3.3 ns). The ring side
 sees the reset within two ``ring_clk`` edges and its request toggle then
 follows the synchronized acknowledge within three more, about 30 ns after
 the reset started. The ``clk`` side must not serve again before that, and it
-leaves the reset four ``clk`` cycles after the pin rises. A reset of four
+leaves the reset three to six ``clk`` cycles after the pin rises. A reset of four
 ``ring_clk`` cycles (40 ns, 48 ``clk`` cycles) leaves about 12 ns of margin and
 also clears every pipeline and handshake of both sides, the deepest being the
 five-stage slice pipeline.
@@ -498,7 +525,9 @@ and top-f7 of the table of runs). Those runs called for no change to the
 design's RTL; their fixes were to the floorplan, the constraints, the flow
 and the register-file models' collision check, each in the run records.
 From here on an RTL change needs a reason from a report, a review finding
-or a failing test.
+or a failing test. One such change followed, for a failing test: the ring
+station takes a command on the edge at which a write completes (record
+ring-spacing).
 
 The outline that 56% utilization of the routed slice gives, with the die
 about twice as tall as wide:
