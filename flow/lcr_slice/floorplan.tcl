@@ -19,17 +19,20 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the outline
-# The height is set by the pins and the macro columns, so the width follows
-# from the utilization. Both are whole sites and rows. The utilization
-# target holds for the routed slice, so the synthesized cell area is scaled
-# by the growth that scan, port buffers, the clock tree and hold repair
-# brought in run slice-g1.
+# Set the outline
+# The outline was fixed at RTL freeze, sized for the utilization target of
+# the routed slice, with the synthesized cell area scaled by the growth that
+# scan, port buffers, the clock tree and hold repair brought in run
+# slice-g1. Later netlists keep it, so the width that the target asks for
+# is only reported: recomputed, it grew by one site when a late RTL change
+# added 3.6 um2 of cells.
 set height $env(CORE_HEIGHT)
+set width $env(CORE_WIDTH)
 set final_cell_area [expr {$cell_area * $env(CELL_GROWTH)}]
-set width [expr {($final_cell_area + $macro_area) / $env(CORE_UTILIZATION) / $height}]
-set width [expr {ceil($width / $site_width) * $site_width}]
-puts [format "outline %.3f x %.3f um, cells %.1f um2, macros %.1f um2" $width $height $cell_area $macro_area]
+set sized_width [expr {($final_cell_area + $macro_area) / $env(CORE_UTILIZATION) / $height}]
+set sized_width [expr {ceil($sized_width / $site_width) * $site_width}]
+puts [format "outline %.3f x %.3f um, cells %.1f um2, macros %.1f um2; the utilization target asks for %.3f um" \
+    $width $height $cell_area $macro_area $sized_width]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
 source $env(FLOW_DIR)/common/tracks.tcl
 
