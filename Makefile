@@ -78,7 +78,7 @@ $(1)_CTS_SCRIPTS := $$($(1)_REPORT_SCRIPTS) flow/common/cts.tcl flow/common/macr
   flow/common/scan_order.tcl $$(wildcard flow/$(1)/cts.tcl)
 $(1)_GRT_SCRIPTS := $$($(1)_REPORT_SCRIPTS) flow/common/global_route.tcl $$(wildcard flow/$(1)/route.tcl)
 $(1)_ROUTE_SCRIPTS := $$($(1)_REPORT_SCRIPTS) flow/common/route.tcl $$(wildcard flow/$(1)/route.tcl)
-$(1)_ECO_SCRIPTS := $$($(1)_REPORT_SCRIPTS) flow/common/eco.tcl flow/common/hold_trim.tcl flow/common/cut_resistance.tcl \
+$(1)_ECO_SCRIPTS := $$($(1)_REPORT_SCRIPTS) flow/common/eco.tcl flow/common/clock_lead.tcl flow/common/hold_trim.tcl flow/common/cut_resistance.tcl \
   flow/common/port_corrections.tcl $(EXTRACT_SCRIPTS) $$(wildcard flow/$(1)/route.tcl)
 $(1)_FINAL_SCRIPTS := $$($(1)_REPORT_SCRIPTS) flow/common/final.tcl flow/common/cut_resistance.tcl $(EXTRACT_SCRIPTS) \
   $$(wildcard flow/$(1)/route.tcl)

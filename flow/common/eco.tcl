@@ -53,6 +53,11 @@ set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 puts [format "routed slack: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 
+# Bring the block clock pins back to their lead
+if {[info exists env(CLOCK_LEAD_TOLERANCE)]} {
+    source $env(FLOW_DIR)/common/clock_lead.tcl
+}
+
 # Measure the repair's own extraction against it
 # The routed repair extracts for itself, and on port paths, which share no
 # clock path, its extraction moved hold and setup by up to 8 ps against
@@ -65,7 +70,7 @@ puts [format "routed slack: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slac
 measure_repair_corrections $signoff_spef $build_dir/5_eco_own.spef routed
 
 # Take out hold buffers that the extracted wires do not need
-set route_report $build_dir/5_route_drc.rpt
+set route_report [expr {[info exists lead_route_report] ? $lead_route_report : "$build_dir/5_route_drc.rpt"}]
 set last_route_report $route_report
 if {[info exists env(HOLD_TRIM_MARGIN)]} {
     source $env(FLOW_DIR)/common/hold_trim.tcl

@@ -98,6 +98,10 @@ lcr_top_SETTINGS := \
 # those inputs' hold up to 8 ps better than sign-off's. With both reading
 # sign-off's parasitics, top-f21 kept +1.7 ps of hold at FF and missed setup
 # at SS by 0.8 ps on the same inputs in sign-off.
+# Detailed routing can move the register mean against the block clock pins:
+# in top-f25 the lead grew from 255 ps at the tree to 274 ps, and the top
+# missed setup by 14 ps. The routed repair gives a pin more than
+# CLOCK_LEAD_TOLERANCE ahead of its lead one more delay buffer.
 lcr_top_LATE_SETTINGS := \
   MIN_CLOCK_LAYER=M5 \
   CLOCK_WIRE_LAYER=M5 \
@@ -110,6 +114,7 @@ lcr_top_LATE_SETTINGS := \
   MACRO_DELAY_BUFFERS=BUFx2_ASAP7_75t_L,BUFx3_ASAP7_75t_L,BUFx4f_ASAP7_75t_L,BUFx6f_ASAP7_75t_L,BUFx8_ASAP7_75t_L,BUFx12f_ASAP7_75t_L \
   MACRO_DELAY_LEAD=255 \
   MACRO_DELAY_MAX=4 \
+  CLOCK_LEAD_TOLERANCE=5 \
   SLICE_TRUNK=1 \
   REGISTER_DELAY_MAX=12 \
   REGISTER_DELAY_EXTRA=15 \
