@@ -118,6 +118,7 @@ if {[llength $lead_choices]} {
     global_connect
     set signoff_spef $build_dir/5_eco_lead.spef
     extract_as_signoff $signoff_spef
+    write_def $build_dir/5_eco_lead.def
     foreach corner {slow fast} {
         read_spef -corner $corner $signoff_spef
     }

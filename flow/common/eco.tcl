@@ -54,6 +54,9 @@ set hold_slack [sta::worst_slack -min]
 puts [format "routed slack: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 
 # Bring the block clock pins back to their lead
+# The layout that the routed repair starts from is then 5_eco_lead.def, so
+# that of an earlier run is removed first.
+file delete -force $build_dir/5_eco_lead.def $build_dir/5_eco_lead.spef
 if {[info exists env(CLOCK_LEAD_TOLERANCE)]} {
     source $env(FLOW_DIR)/common/clock_lead.tcl
 }

@@ -231,13 +231,17 @@ check-constraints-bad:
 	else grep -m1 'trav_in_record\[0\]' $(BUILD)/constraints_bad/check.log; echo "check-constraints-bad: the dropped delay failed, as it must"; fi
 
 # extraction of the routed layout, the flow's own against sign-off's
-# The routed repair writes both from the same detailed route. The bad case
-# must fail on a copy of the flow's parasitics cut short.
+# The routed repair writes both from the same detailed route, that of the
+# clock lead's correction where one was made. The bad case must fail on a
+# copy of the flow's parasitics cut short.
 .PHONY: rc-compare rc-compare-lcr_slice rc-compare-lcr_top rc-compare-bad
 rc-compare: rc-compare-lcr_slice rc-compare-lcr_top
 rc-compare-lcr_slice rc-compare-lcr_top: rc-compare-%:
-	$(PYTHON_EXE) tests/rc_compare.py --def $(BUILD)/$*/5_route.def --base $(BUILD)/$*/5_eco_own.spef \
-	  --other $(BUILD)/$*/5_eco_in.spef --base-name flow --other-name sign-off --out $(BUILD)/$*/rc_compare.txt
+	@if [ -f $(BUILD)/$*/5_eco_lead.def ]; then layout=5_eco_lead; else layout=5_route; fi; \
+	  if [ $$layout = 5_route ]; then signoff_spef=5_eco_in; else signoff_spef=5_eco_lead; fi; \
+	  echo "comparing the extractions of $*/$$layout.def"; \
+	  $(PYTHON_EXE) tests/rc_compare.py --def $(BUILD)/$*/$$layout.def --base $(BUILD)/$*/5_eco_own.spef \
+	    --other $(BUILD)/$*/$$signoff_spef.spef --base-name flow --other-name sign-off --out $(BUILD)/$*/rc_compare.txt
 
 rc-compare-bad:
 	@mkdir -p $(BUILD)/rc_compare_bad
