@@ -88,6 +88,11 @@ same name gives the cause and the fix where a run decided something.
    top-f22   lcr_top   final          -0.2      not read  +3.6      —        —     6,283      closure-unit-hold
    slice-f16 lcr_slice final          +30.3     0.0       +3.2      —        0     9,549      closure-unit-hold
    top-f23   lcr_top   final          +1.5      0.0       +3.0      —        0     5,773      closure-unit-hold
+   slice-f17 lcr_slice final          +41.8     0.0       +2.5      —        0     9,618      ring-spacing
+   top-f24   lcr_top   final          +2.7      0.0       +4.9      —        0     5,928      ring-spacing
+   slice-f18 lcr_slice final          +29.9     0.0       +4.1      —        0     9,583      ring-spacing
+   top-f25   lcr_top   final          -14.3     -8,085.0  +6.9      —        0     5,975      ring-spacing
+   top-f26   lcr_top   final          +1.4      0.0       +4.7      —        0     5,435      ring-spacing
    ========= ========= ============== ========= ========= ========= ======== ===== ========== ==================
 
 The clean-checkout ``make signoff`` of commit c560f33 rebuilt slice-f13 and
@@ -98,3 +103,7 @@ levels on the same clone (release 1.0.1, tag ``v1.0.1``).
 The clean-checkout ``make signoff`` of commit a5ee874 rebuilt slice-f16 and
 top-f23 byte for byte, so it has no rows of its own either; its recorded
 sign-off runs and closing lines are in record release-1.1.
+
+Runs slice-f17 to slice-f18 and top-f24 to top-f26 carry the mended ring
+station. Their rows give the routed checks' figures (``make check-routed``),
+except top-f25, whose row gives its final report.
