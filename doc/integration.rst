@@ -8,13 +8,14 @@ the core to its north edge, and clocks, resets, test controls, the
 configuration ring and the scan chains to its south edge. The ports and
 their behaviour are given in the Dodger-LCR interface.
 
-Runs slice-f16 and top-f23 are the final layouts of the slice and the top,
-and the top of top-f23 merges the GDS of slice-f16. Both say SIGNOFF PASS
-in whole sign-off runs with the release bars and their figures recorded
-(record release-1.1). Hold buffers take 6.24% of the assembled unit's cell
-area (each slice 6.07%, the top's own cells 7.38%), against the
-specification's 7%, which sign-off does not measure. Every measured figure
-below names the run that made it.
+The figures below are those of runs slice-f16 and top-f23, the layouts of
+release 1.1, in which the top merges the GDS of slice-f16. Both say SIGNOFF
+PASS in whole sign-off runs with their figures recorded (record
+release-1.1). Hold buffers take 6.24% of that unit's cell area (each slice
+6.07%, the top's own cells 7.38%), against the specification's 7%, which
+sign-off does not measure. The current layouts, runs slice-f18 and top-f26,
+carry the mended ring station and are not yet signed off at the top (record
+ring-spacing). Every measured figure below names the run that made it.
 
 Outline and pins
 ----------------
