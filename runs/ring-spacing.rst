@@ -80,6 +80,10 @@ closed it. The later pins also
 cost the top far fewer hold buffers on the traversal inputs: 1,344 in
 top-f26 against 9,445 in top-f25.
 
+At four threads the slice took about 15 minutes from synthesis to its
+final stage and the top about 25, its routed repair about 13 of them with
+the correction's extra detailed route.
+
 Sign-off
 --------
 
