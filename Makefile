@@ -69,6 +69,7 @@ $(1)_FLOOR_SCRIPTS := flow/common/libraries.tcl flow/common/floorplan.tcl flow/c
 $(1)_PLACE_SCRIPTS := flow/common/libraries.tcl flow/common/place.tcl flow/common/scan_stitch.tcl $$(wildcard flow/$(1)/place.tcl)
 $(1)_MACRO_FAST_LIBS ?= $$($(1)_MACRO_LIBS)
 $(1)_LATE_SDC ?= $$($(1)_SDC)
+$(1)_ECO_SDC ?=
 $(1)_LATE_ENV = $$($(1)_ENV) $(CORNER_ENV) \
   SDC='$$($(1)_LATE_SDC)' \
   MACRO_FAST_LIBS='$$($(1)_MACRO_FAST_LIBS)' \
@@ -78,7 +79,7 @@ $(1)_CTS_SCRIPTS := $$($(1)_REPORT_SCRIPTS) flow/common/cts.tcl flow/common/macr
   flow/common/scan_order.tcl $$(wildcard flow/$(1)/cts.tcl)
 $(1)_GRT_SCRIPTS := $$($(1)_REPORT_SCRIPTS) flow/common/global_route.tcl $$(wildcard flow/$(1)/route.tcl)
 $(1)_ROUTE_SCRIPTS := $$($(1)_REPORT_SCRIPTS) flow/common/route.tcl $$(wildcard flow/$(1)/route.tcl)
-$(1)_ECO_SCRIPTS := $$($(1)_REPORT_SCRIPTS) flow/common/eco.tcl flow/common/clock_lead.tcl flow/common/hold_trim.tcl flow/common/cut_resistance.tcl \
+$(1)_ECO_SCRIPTS := $$($(1)_REPORT_SCRIPTS) flow/common/eco.tcl $$(wildcard flow/$(1)/eco.tcl) flow/common/clock_lead.tcl flow/common/hold_trim.tcl flow/common/cut_resistance.tcl \
   flow/common/port_corrections.tcl $(EXTRACT_SCRIPTS) $$(wildcard flow/$(1)/route.tcl)
 $(1)_FINAL_SCRIPTS := $$($(1)_REPORT_SCRIPTS) flow/common/final.tcl flow/common/cut_resistance.tcl $(EXTRACT_SCRIPTS) \
   $$(wildcard flow/$(1)/route.tcl)
@@ -139,11 +140,11 @@ $$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.stamp
 
 # repair of the last violations on the routed design, if any
 $$($(1)_DIR)/5_eco.stamp: $$($(1)_DIR)/5_route.odb FORCE
-	$$(call write_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_LATE_SDC) $$($(1)_ECO_SCRIPTS),$$($(1)_LATE_ENV) $(EXTRACT_ENV))
+	$$(call write_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_LATE_SDC) $$($(1)_ECO_SDC) $$($(1)_ECO_SCRIPTS),$$($(1)_LATE_ENV) $(EXTRACT_ENV))
 
 $$($(1)_DIR)/5_eco.odb: $$($(1)_DIR)/5_eco.stamp
 	@echo "routed repair of $(1)"
-	@env $$($(1)_LATE_ENV) $(EXTRACT_ENV) THREADS=$(THREADS) $$(PNR_RUN) flow/common/eco.tcl 2>&1 | tee $$($(1)_DIR)/5_eco.log
+	@env $$($(1)_LATE_ENV) $(EXTRACT_ENV) $$(if $$($(1)_ECO_SDC),SDC='$$($(1)_ECO_SDC)') THREADS=$(THREADS) $$(PNR_RUN) $$(or $$(wildcard flow/$(1)/eco.tcl),flow/common/eco.tcl) 2>&1 | tee $$($(1)_DIR)/5_eco.log
 
 # final database, netlist, parasitics and reports
 $$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/5_eco.odb FORCE

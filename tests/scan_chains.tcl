@@ -5,6 +5,17 @@ source flow/common/write_netlist.tcl
 
 set block [ord::get_db_block]
 
+# The scan cell in any of its sizes
+# The routed repair of the top may give a register a larger cell of the
+# family (SDFHx4 for SDFHx1), with the same pins and function.
+set scan_family [regsub {x[0-9]+_} $env(SCAN_CELL) {x*_}]
+if {$scan_family eq $env(SCAN_CELL)} {
+    error "no drive strength in the scan cell name $env(SCAN_CELL)"
+}
+proc is_scan_cell {inst} {
+    string match $::scan_family [[$inst getMaster] getName]
+}
+
 # Collect the chain ends that a net reaches through buffers and inverters
 # Each end carries the inversion of the buffer path in front of it. A scan
 # input pin of a hard block (the slice at the top) ends the path too.
@@ -45,7 +56,7 @@ proc chain_loads {net inverted} {
 }
 
 # Follow a chain segment from a net to a scan output or a block pin
-# SDFHx1 has only QN, so every flop inverts.
+# The scan cell has only QN, so every flop inverts.
 proc follow_segment {chain net} {
     set flops 0
     set inverted 0
@@ -62,8 +73,8 @@ proc follow_segment {chain net} {
         switch [lindex $load 0] {
             flop {
                 lassign $load kind inst inverted
-                if {[[$inst getMaster] getName] ne $::env(SCAN_CELL)} {
-                    error "chain $chain: [$inst getName] is not a $::env(SCAN_CELL)"
+                if {![is_scan_cell $inst]} {
+                    error "chain $chain: [$inst getName] is not a $::scan_family"
                 }
                 lappend members $inst
                 incr flops
@@ -148,7 +159,7 @@ foreach chain [lsort -integer [dict keys $inputs]] {
 # Check that every scan flop is on exactly one chain
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $env(SCAN_CELL)} {
+    if {[is_scan_cell $inst]} {
         incr scan_flops
     }
 }

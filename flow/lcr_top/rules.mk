@@ -56,6 +56,7 @@ lcr_top_GDS_FILES := $(BUILD)/lcr_slice/6_final.gds
 lcr_top_SDC := constraints/lcr_top_func.sdc
 lcr_top_SDC_FILES := constraints/lcr_top_func.sdc constraints/lcr_top_shift.sdc
 lcr_top_LATE_SDC := constraints/lcr_top_flow.sdc
+lcr_top_ECO_SDC := constraints/lcr_top_eco.sdc
 
 # floorplan, scan and placement
 lcr_top_SETTINGS := \
