@@ -2,7 +2,7 @@
 
 VIEWS_DIR := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
-VIEW_SDCS := $(notdir $(filter-out %_flow.sdc,$(wildcard constraints/lcr_*.sdc)))
+VIEW_SDCS := $(notdir $(filter-out %_flow.sdc %_eco.sdc,$(wildcard constraints/lcr_*.sdc)))
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/, \
   lcr_slice.gds lcr_top.gds lcr_slice.lef lcr_top.lef lcr_slice.v lcr_top.v \
   $(foreach level,lcr_slice lcr_top,$(foreach corner,$(VIEW_CORNERS),$(level)_$(corner).lib $(level)_$(corner).spef)) \
