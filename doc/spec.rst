@@ -230,7 +230,9 @@ Test
 Every flop except a synchronizer's first stage and the reset synchronizer
 cells is replaced by ``SDFHx1`` after the floorplan and stitched by location
 after a first global placement. That flop has only an inverted output, so
-the chains invert. Each slice has 16 ``clk`` chains and one ``ring_clk`` chain,
+the chains invert. The top's routed repair may give a register that launches
+a setup miss a larger size of the same cell (``SDFHx2`` to ``SDFHx4``), with
+the same pins and function. Each slice has 16 ``clk`` chains and one ``ring_clk`` chain,
 and the top level has four and one. No chain mixes clocks.
 
 Clocks
