@@ -93,6 +93,8 @@ same name gives the cause and the fix where a run decided something.
    slice-f18 lcr_slice final          +29.9     0.0       +4.1      —        0     9,583      ring-spacing
    top-f25   lcr_top   final          -14.3     -8,085.0  +6.9      —        0     5,975      ring-spacing
    top-f26   lcr_top   final          +1.4      0.0       +4.7      —        0     5,435      ring-spacing
+   top-f27   lcr_top   final          not read  not read  not read  —        —     not read   ring-spacing
+   top-f28   lcr_top   final          +1.4      0.0       +4.7      —        0     5,435      ring-spacing
    ========= ========= ============== ========= ========= ========= ======== ===== ========== ==================
 
 The clean-checkout ``make signoff`` of commit c560f33 rebuilt slice-f13 and
@@ -104,6 +106,9 @@ The clean-checkout ``make signoff`` of commit a5ee874 rebuilt slice-f16 and
 top-f23 byte for byte, so it has no rows of its own either; its recorded
 sign-off runs and closing lines are in record release-1.1.
 
-Runs slice-f17 to slice-f18 and top-f24 to top-f26 carry the mended ring
+Runs slice-f17 to slice-f18 and top-f24 to top-f28 carry the mended ring
 station. Their rows give the routed checks' figures (``make check-routed``),
-except top-f25, whose row gives its final report.
+except top-f25, whose row gives its final report, and top-f27, whose final
+figures were not read: its routed repair ended 7.6 ps short of its own
+margin on the slices' spine inputs, and top-f28 rebuilt its routed repair
+with the launch register sizes.
