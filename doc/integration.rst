@@ -8,14 +8,12 @@ the core to its north edge, and clocks, resets, test controls, the
 configuration ring and the scan chains to its south edge. The ports and
 their behaviour are given in the Dodger-LCR interface.
 
-The figures below are those of runs slice-f16 and top-f23, the layouts of
-release 1.1, in which the top merges the GDS of slice-f16. Both say SIGNOFF
-PASS in whole sign-off runs with their figures recorded (record
-release-1.1). Hold buffers take 6.24% of that unit's cell area (each slice
-6.07%, the top's own cells 7.38%), against the specification's 7%, which
-sign-off does not measure. The current layouts, runs slice-f18 and top-f26,
-carry the mended ring station and are not yet signed off at the top (record
-ring-spacing). Every measured figure below names the run that made it.
+The figures below are those of runs slice-f18 and top-f28, in which the top
+merges the GDS of slice-f18. Both say SIGNOFF PASS in whole sign-off runs
+with their figures recorded (record ring-spacing). Hold buffers take 5.59%
+of the unit's cell area (each slice 6.17%, the top's own cells 1.52%),
+against the specification's 7%, which sign-off does not measure. Every
+measured figure below names the run that made it.
 
 Outline and pins
 ----------------
@@ -26,7 +24,7 @@ each layer the pins stand two tracks apart (0.096 um on M4 and M5, 0.128 um
 on M6 and M7), and the slots of the two layers of an edge are merged in
 order.
 
-.. table:: Pins by edge (run top-f23)
+.. table:: Pins by edge (run top-f28)
 
    ====== ================================================ ======== ====== =================================
    Edge   Ports                                            Layers   Pins   Span (um)
@@ -61,7 +59,7 @@ The south edge carries, from west to east, scan chains 0 to 33 (each
 beside its ``ring_out``), the control pins below, the spine's chains 68 to
 72, ring bits 8 to 15 and chains 34 to 67.
 
-.. table:: Control pins on the south edge (run top-f23)
+.. table:: Control pins on the south edge (run top-f28)
 
    ============== ======== =========
    Pin            x (um)   Layer
@@ -78,10 +76,10 @@ Slices, keep-outs and channels
 ------------------------------
 
 The four slices are the same hardened block, 100.980 x 250.020 um (run
-slice-f16), placed so that each outer edge faces its traversal pipeline and
+slice-f18), placed so that each outer edge faces its traversal pipeline and
 each inner edge faces the spine.
 
-.. table:: Slice copies (run top-f23)
+.. table:: Slice copies (run top-f28)
 
    ============== ============ =========== ================== ==========
    Instance       ``slice_id`` Orientation Lower left (um)    Outer edge
@@ -94,7 +92,7 @@ each inner edge faces the spine.
 
 Both levels put their M6 tracks 20 nm above the origin instead of the kit's
 16 nm. With that offset every copy, flipped or not, lands its M4 and M6 pins
-on the top's tracks (0 nm off in top-f16, whose pins and copies top-f23
+on the top's tracks (0 nm off in top-f16, whose pins and copies top-f28
 places at the same coordinates).
 
 Inside the die you will find these reserved areas:
@@ -125,7 +123,7 @@ Connect your grid to the top's M9 straps. The supply pins in the layout also
 list the ends of the M1 and M2 rails and of the M8 straps at the die edge,
 which are not meant for connection.
 
-.. table:: Supply pins (runs slice-f16 and top-f23)
+.. table:: Supply pins (runs slice-f18 and top-f28)
 
    ============= ===== ====================== =============== ========= ===========================
    Level         Layer Direction              Straps          Width     Centres (um)
@@ -147,7 +145,7 @@ Each edge band has one more M7 strap a net (0.544 um wide, full height), fed
 by every M8 strap. Via stacks from the M2 rails reach it every 5.4 um a net,
 and M3 straps join the rows between the stacks. A stack blocks the M4 and M6
 tracks at its own place, so it is placed on the rail farthest from any
-traversal pin in its 5.4 um. The top of top-f23 keeps 380 such stacks.
+traversal pin in its 5.4 um. The top of top-f28 keeps 380 such stacks.
 
 Inside a slice, M5 straps (0.12 um wide, one pair every 5.4 um) carry the
 supply from the M6 straps down to the rows. Each register file has a grid of
@@ -171,9 +169,9 @@ up to those pins comes on top of the 3%.
    ======================= ====== ============ ============ ==================
    Grid                    Share  VDD          VSS          Run
    ======================= ====== ============ ============ ==================
-   slice                   1%     0.40%        0.38%        slice-f16
-   top                     2%     1.66%        1.78%        top-f23
-   both levels, worst sum  3%     2.06%        2.16%        slice-f16, top-f23
+   slice                   1%     0.40%        0.36%        slice-f18
+   top                     2%     1.66%        1.77%        top-f28
+   both levels, worst sum  3%     2.06%        2.14%        slice-f18, top-f28
    ======================= ====== ============ ============ ==================
 
 Both levels meet their shares and the sum meets 3%. The top's sign-off
@@ -183,9 +181,9 @@ the centres of the south-east slice (VDD) and of the north-west slice
 (VSS), where the analysis puts each slice's whole current. The sum is taken
 with ``tests/ir_both_levels.py`` on the two reports.
 
-A slice draws 164.2 mW at TT on the testbench workload (run slice-f16). The
-top's sign-off counts each slice with that figure and comes to 681.5 mW for
-the whole unit, 24.7 mW of it in the top's own cells (run top-f23). The unit
+A slice draws 163.8 mW at TT on the testbench workload (run slice-f18). The
+top's sign-off counts each slice with that figure and comes to 679.4 mW for
+the whole unit, 24.1 mW of it in the top's own cells (run top-f28). The unit
 was not analysed flat as one.
 
 Clocks
@@ -211,23 +209,23 @@ slice pins are clocked 255 ps ahead of the spine's registers at SS. That is
 15 ps less than the slice's own mean insertion, so the slices' registers
 come about 15 ps after the spine's (section Port budgets).
 
-.. table:: ``clk`` from the unit's pin, both levels flat (``make flat-timing`` on runs slice-f16 and top-f23)
+.. table:: ``clk`` from the unit's pin, both levels flat (``make flat-timing`` on runs slice-f18 and top-f28)
 
    ====== ============================ ============
    Corner Latest arrival, 53,367 pins  Spread
    ====== ============================ ============
-   SS     514.8 ps                     37.6 ps
-   TT     394.5 ps                     33.7 ps
-   FF     326.1 ps                     32.8 ps
+   SS     533.7 ps                     38.3 ps
+   TT     405.4 ps                     33.2 ps
+   FF     331.8 ps                     30.6 ps
    ====== ============================ ============
 
 The limits are 640 ps of insertion to every flop and macro clock pin and
 120 ps of spread across both levels.
 
 The port budgets count from the mean clock arrival at the spine's registers.
-In the sign-off of top-f23 that mean lies 465.9 ps after the ``clk`` pin at
-SS and 281.2 ps at FF, and the spine's ``ring_clk`` registers lie 266.8 ps
-and 172.8 ps after the ``ring_clk`` pin. Any difference between the clock
+On sign-off's parasitics of top-f28 that mean lies 488.1 ps after the
+``clk`` pin at SS and 301.6 ps at FF, and the spine's ``ring_clk`` registers
+lie 262.2 ps and 163.8 ps after the ``ring_clk`` pin. Any difference between the clock
 arrival at your registers and these means adds to or takes from the outside
 budgets.
 
@@ -279,7 +277,7 @@ chain with an odd number of flops inverts. Chain ``c`` of slice ``k`` runs
 from ``scan_in[17k+c]`` to ``scan_out[17k+c]`` through the top's buffers,
 with no top flop on it. No chain mixes clocks.
 
-.. table:: Scan chains, traced on the final databases of runs slice-f16 and top-f23
+.. table:: Scan chains, traced on the final databases of runs slice-f18 and top-f28
 
    ==================================== ============ ============ ======== ===========
    Chains                               Owner        Clock        Flops    Inverting
@@ -292,10 +290,11 @@ with no top flop on it. No chain mixes clocks.
    72                                   spine        ``ring_clk`` 34       no
    ==================================== ============ ============ ======== ===========
 
-The longest chain is 1,291 flops. In the sign-off of top-f23 the
-``shift`` mode meets setup with 928.1 ps to spare at SS and hold with 3.3 ps
+The longest chain is 1,291 flops. In the sign-off of top-f28 the
+``shift`` mode meets setup with 934.6 ps to spare at SS and hold with 4.7 ps
 at FF, and flat timing of both levels meets in ``shift`` at every corner
-(hold 4.1 ps at FF, runs slice-f16 and top-f23).
+(hold 0.4 ps at FF, runs slice-f18 and top-f28). One spine register,
+``main_reset``, is the scan cell's largest size (section Port budgets).
 
 Port budgets
 ------------
@@ -311,7 +310,7 @@ output must not change before it. Every input is driven by a
 In the table each cell gives the minimum and the maximum in ps. The top's
 budgets are the limits that the sign-off holds. The slice's are derived from
 them. The slice minimum columns give the constraints that the sign-off of
-slice-f16 ran with. They do not credit the top's own delay on the shortest
+slice-f18 ran with. They do not credit the top's own delay on the shortest
 paths into a slice.
 
 .. list-table:: Port budgets (min / max, ps)
@@ -411,15 +410,18 @@ the slice's own mean insertion in slice-f5 (270.1 ps), so that the slices'
 registers come 15 ps after the spine's. With the two references level, the
 traversal inputs into the slices missed setup at SS while their hold, the
 traversal outputs and the hit returns kept slack (top-f15, run record
-closure-trunk-and-trim). In the clock tree of top-f23 the trunk brought the
-slice pins 213.4 to 213.7 ps from the ``clk`` pin at SS, nine ``BUFx2`` and
-one ``BUFx4f`` in front of the register tree put the spine's register mean
-at 491.9 ps, and each pin's own delay buffers took it to 237.4 to 237.6 ps
-against a target of 236.8 ps. After routing, the flow's final clock report
-of top-f23 puts the slice pins 249.8 to 250.3 ps ahead of the spine's
-register mean at SS, and that of slice-f16 puts the slice's register mean
-264.5 ps after its pin, so on the flows' own figures the slice registers
-come about 14 ps after the spine's at SS.
+closure-trunk-and-trim). In the clock tree of top-f28 the trunk brought the
+slice pins 213.3 to 213.6 ps from the ``clk`` pin at SS, eight ``BUFx2``, one
+``BUFx8`` and one ``BUFx6f`` in front of the register tree put the spine's
+register mean at 499.3 ps, and each pin's own delay buffers took it to
+245.5 to 245.6 ps against a target of 244.3 ps. Detailed routing then moved
+the register mean against the pins, and the routed repair gave each pin one
+more ``BUFx2``, which brought it to 231.5 to 231.9 ps against the routed
+target of 233.1 ps (register mean 488.1 ps). The flow's final clock report
+of top-f28 puts the slice pins 255.9 to 256.4 ps ahead of the spine's
+register mean at SS, and that of slice-f18 puts the slice's register mean
+266.3 ps after its pin, so on the flows' own figures the slice registers
+come about 10 ps after the spine's at SS.
 
 - Traversal. The top adds its port buffer and about 5 um of wire in the edge
   band, 29 ps at SS for a ``BUFx4`` into the slice's port buffer, or 35 ps
@@ -449,14 +451,14 @@ at most) and at the end takes hold cells out of chains whose paths still
 miss setup. The slice's own hold budget on the traversal inputs is
 unchanged, but the top times those paths from its own register mean under
 its own clock variation, over the spine's register tree and the slices'
-trunk (491.9 ps and about 237 ps at SS after the clock tree of top-f23),
-none of it shared, and with the slices' registers after the spine's. Most
-of their hold delay therefore has to be added by the top, in its edge
-bands: 5,891 of the top's 6,445 hold buffers (426.0 um2, 7.38% of its cell
-area) in top-f23 sit on the traversal inputs. The specification's clocking
-section (traversal port window) derives that window. The slice holds 8,717
-(579.5 um2, 6.07%) in slice-f16, and the assembled unit, each slice counted
-four times, 6.24% (``make check-targets-final``), against the limit of 7%.
+trunk (488.1 ps and about 232 ps at SS in top-f28), none of it shared, and
+with the slices' registers after the spine's. Much of their hold delay
+therefore has to be added by the top, in its edge bands: 841 of the top's
+1,342 hold buffers (82.7 um2, 1.52% of its cell area) in top-f28 sit on the
+traversal inputs (``tests/hold_chains.tcl``). The specification's clocking
+section (traversal port window) derives that window. The slice holds 8,878
+(591.5 um2, 6.17%) in slice-f18, and the assembled unit, each slice counted
+four times, 5.59% (``make check-targets-final``), against the limit of 7%.
 
 The layout constraints of the top give the traversal outputs 30 ps of setup
 and of hold back: the layout timer times an output against the late clock
@@ -471,27 +473,37 @@ that led here.
    ========================= ============================================== ==================
    Check                     Result                                         Run
    ========================= ============================================== ==================
-   slice, both modes         setup +30.0 ps at SS, hold +3.1 ps at FF       slice-f16
-   top on the slice views    ``func`` setup +1.6 ps at SS on traversal      top-f23
-                             inputs into the slices, +87.0 ps at TT and
-                             +133.0 ps at FF. Hold +3.3 ps at FF, on
-                             traversal inputs. ``shift`` meets.
-   both levels flat          ``func`` setup +11.4 ps at SS, +89.7 ps at     slice-f16, top-f23
-                             TT, +128.4 ps at FF. Hold +14.7, +7.8 and
-                             +3.1 ps at SS, TT and FF. ``shift`` meets at
+   slice, both modes         setup +29.3 ps at SS, hold +4.1 ps at FF       slice-f18
+   top on the slice views    ``func`` setup +1.5 ps at SS on traversal      top-f28
+                             inputs into the slices, +78.0 ps at TT and
+                             +121.2 ps at FF. Hold +4.7 ps at FF, on a
+                             scan link of the spine. ``shift`` meets.
+   both levels flat          ``func`` setup +3.7 ps at SS, +88.3 ps at      slice-f18, top-f28
+                             TT, +130.0 ps at FF. Hold +15.1, +7.2 and
+                             +0.8 ps at SS, TT and FF. ``shift`` meets at
                              every corner.
    ========================= ============================================== ==================
 
-The flow's own timing of top-f23 read +1.5 ps of setup at SS after routed
-repair and +3.0 ps of hold, and that of slice-f16 +30.3 ps and +3.2 ps, on
-the parasitics that sign-off's extractor writes. The table gives the sign-off's figures.
+The flow's own timing of top-f28 read +1.4 ps of setup at SS after routed
+repair and +4.7 ps of hold, and that of slice-f18 +29.9 ps and +4.1 ps, on
+the parasitics that sign-off's extractor writes. The table gives the
+sign-off's figures.
+
+The views read the spine's paths into the slices more kindly than flat
+timing: on top-f26 the path from the spine's ``main_reset`` register through
+``hit_out_ready`` into a queue bank of the south-west slice had +2.6 ps
+in the top's sign-off, through the views, and -1.1 ps flat. The top's
+routed repair therefore asks 10 ps more setup at the slices'
+``hit_out_ready``, ``issue_in_valid`` and ``issue_in_record`` pins, and
+gives a scan register that launches a miss there a larger cell of the scan
+family: ``main_reset`` is an ``SDFHx4`` in top-f28 (record ring-spacing).
 
 Flat, the budgets count from the mean of every register of both levels, not
 from the spine's alone, so port paths read differently there than on the
-views. Flat timing of slice-f16 and top-f23, with one set of parasitics and
+views. Flat timing of slice-f18 and top-f28, with one set of parasitics and
 derates for both levels, puts the mean clock arrival at the slices'
-registers at 454.0 to 457.6 ps at SS, 8 to 12 ps before the spine's 465.9 ps,
-where the flows' own reports put it about 14 ps after.
+registers at 475.2 to 475.8 ps at SS, 12.2 to 12.8 ps before the spine's
+488.0 ps, where the flows' own reports put it about 10 ps after.
 
 Register-file views
 -------------------
@@ -505,8 +517,8 @@ derate, so the top reads it too.
 These figures rest on the typical view and are estimates:
 
 - every slack of the slice, the top and flat timing, at SS, TT and FF,
-- the macro clock pins' place against the register mean (from 11.9 ps
-  ahead to 1.7 ps behind it at SS in the final clock report of slice-f16,
+- the macro clock pins' place against the register mean (from 10.8 ps
+  ahead to 2.4 ps behind it at SS in the final clock report of slice-f18,
   against the specification's at most 20 ps ahead) and the hold buffers on
   the macro inputs,
 - the clock arrival and spread at the 32 macro clock pins of each slice,
@@ -523,33 +535,36 @@ What is not measured
 
 - The register files at any corner but typical. The 10% derate stands in
   for them and has not been checked against corner views.
-- The unit's power as one. The 681.5 mW above is the top's figure with
+- The unit's power as one. The 679.4 mW above is the top's figure with
   each slice counted at its own run's power.
 - Dynamic IR drop and electromigration. Only static drop with ideal supplies
   at the pins was analysed.
 - Antenna rules, which the kit does not have.
 - A change of ``scan_en`` or ``test_mode`` and capture with ``test_mode``
   high. Each mode holds both constant, so no mode times them. No capture
-  patterns exist, and shift is simulated only on the placed databases.
+  patterns exist. Shift is simulated on the placed databases of both
+  levels and was simulated on the final top with the final slice netlists
+  (slice-f18 and top-f28), whose chains all shift with their lengths and
+  inversions.
 - Drop and timing with your grid and clock tree. Every figure here starts at
   the unit's pins.
 
 The sign-off also reports DRC markers in rules that stock blocks break too
-(41,947 in 13 rules in slice-f16), which are not judged. Beyond those, the
+(42,067 in 13 rules in slice-f18), which are not judged. Beyond those, the
 slice is DRC clean on the 58 of its 286 windows that the deck ran in
-slice-f16. In top-f9 the top's deck found 1,902 markers of rule M4.W.3 (a
+slice-f18. In top-f9 the top's deck found 1,902 markers of rule M4.W.3 (a
 vertical M4 wire whose width is an even multiple of the minimum width) inside
 the slice copies, on the M4 pads of the register files' rail vias. Those pads
 are now 72 nm tall (section Supply). Run alone on the whole routed slice, the
 rule reports nothing in slice-f9, slice-f10 and slice-f13, and the top's deck
-of top-f16 found no M4.W.3 marker on its 281 windows, nor that of top-f23
-on its 281 windows. Both levels are LVS clean (slice-f16 and top-f23), and at the top
+of top-f16 found no M4.W.3 marker on its 281 windows, nor that of top-f28
+on its 281 windows. Both levels are LVS clean (slice-f18 and top-f28), and at the top
 the slices are traced to their pins only.
 
-In all, the slice's sign-off of slice-f16 passes every check that applies
+In all, the slice's sign-off of slice-f18 passes every check that applies
 to it (28 checks), its constraint audit among them, and the top's whole
-sign-off of top-f23 passes every check that applies to it (29 checks), its
-constraint audit among them (182 minutes for the whole run, with every
-time-out multiplied by six). Both runs are recorded (record release-1.1).
-Hold buffers take 6.24% of the assembled unit's cell area, under the
-specification's 7%; the top's own cells, counted alone, hold 7.38%.
+sign-off of top-f28 passes every check that applies to it (29 checks), its
+constraint audit among them (137 minutes for the whole run, with every
+time-out multiplied by six). Both runs are recorded (record ring-spacing).
+Hold buffers take 5.59% of the assembled unit's cell area, under the
+specification's 7%; the top's own cells, counted alone, hold 1.52%.
