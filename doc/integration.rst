@@ -489,14 +489,12 @@ repair and +4.7 ps of hold, and that of slice-f18 +29.9 ps and +4.1 ps, on
 the parasitics that sign-off's extractor writes. The table gives the
 sign-off's figures.
 
-The views read the spine's paths into the slices more kindly than flat
-timing: on top-f26 the path from the spine's ``main_reset`` register through
-``hit_out_ready`` into a queue bank of the south-west slice had +2.6 ps
-in the top's sign-off, through the views, and -1.1 ps flat. The top's
-routed repair therefore asks 10 ps more setup at the slices'
-``hit_out_ready``, ``issue_in_valid`` and ``issue_in_record`` pins, and
-gives a scan register that launches a miss there a larger cell of the scan
-family: ``main_reset`` is an ``SDFHx4`` in top-f28 (record ring-spacing).
+The views read the spine's paths into the slices up to 3.7 ps more kindly
+than flat timing does (record ring-spacing). The top's routed repair
+therefore asks 10 ps more setup at the slices' ``hit_out_ready``,
+``issue_in_valid`` and ``issue_in_record`` pins, and gives a scan register
+that launches a miss there a larger cell of the scan family: ``main_reset``
+is an ``SDFHx4`` in top-f28.
 
 Flat, the budgets count from the mean of every register of both levels, not
 from the spine's alone, so port paths read differently there than on the
