@@ -269,7 +269,10 @@ bad case), ``make equivalence`` on both final netlists, and the scan
 chains traced on both final databases, which have the lengths of release
 1.1. ``make scan-sim-lcr_top SCAN_STAGE=6_final`` shifted every chain of
 the final top with the final slice netlists, ``main_reset``'s larger cell
-among them. These ran on the local build, not in a clean clone.
+among them. These ran on the local build, not in a clean clone. A clean
+clone of commit 38ac77a ran ``.ci/run`` with an empty ``HOME`` (``ci: 14
+passed, 0 failed``, about 62 minutes), and its flow rebuilt top-f28 byte for
+byte.
 
 .. table:: Figures of top-f28 against release 1.1
 
